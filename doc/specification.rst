@@ -1,0 +1,352 @@
+Langholm-CMP specification
+==========================
+
+Langholm-CMP is an eight-lane V.44 (LZJH) compression engine for 256
+channels, built in IHP SG13G2 for 150 MHz. Each channel keeps its own
+dictionary and history between packets. The engine is built at two levels:
+the partition ``lzjh_partition`` holds two compression lanes and three
+channel contexts and is placed four times, and the top ``langholm_cmp``
+holds the channel scheduler, the context mover, the stream interfaces, the
+register file, four SRAMs and the four partitions. Ports and registers are
+specified in the interface manual (Langholm-CMP interface).
+
+Compression format
+------------------
+
+Parameters
+~~~~~~~~~~
+
+=============================  =========================================
+parameter                      value
+=============================  =========================================
+ordinal size                   8 bits
+first dictionary codeword      4
+last dictionary codeword       509
+initial codeword size (C2)     6 bits
+largest codeword size          9 bits
+string-extension length        1 to 255 bytes
+history                        1024 bytes, circular
+trie                           256 rows, hashed
+generation tag                 8 bits
+=============================  =========================================
+
+Codewords 0 to 3 are control codes:
+
+====  =========  ==================================================
+code  name       meaning
+====  =========  ==================================================
+0     ETM        reserved, never sent
+1     FLUSH      end of packet; the stream pads to a byte boundary
+2     STEPUP     the codeword size grows by one bit
+3     REINIT     the dictionary restarts empty
+====  =========  ==================================================
+
+Tokens
+~~~~~~
+
+The output of a packet is a bit stream. Bit ``j`` of the stream is bit
+``j mod 8`` of byte ``j / 8``, so the stream fills each byte from its least
+significant bit. Every field is sent least significant bit first.
+
+===================  ==========================================================
+token                bits
+===================  ==========================================================
+ordinal              ``0``, then the 8-bit ordinal
+codeword             ``1``, then the codeword in C2 bits
+extension field      after every dictionary codeword (4 to 509): ``0`` for
+                     none, or ``1`` and the 8-bit length (1 to 255)
+===================  ==========================================================
+
+Control codes are codewords and carry no extension field. FLUSH is followed
+by zero bits up to the next byte boundary. Every packet's output ends with
+FLUSH, so every packet's output is a whole number of bytes.
+
+Before a dictionary codeword ``v`` is sent with ``v >= 2**C2``, STEPUP is
+sent at the current size and C2 grows by one, as often as needed. Ordinals
+and control codes never cause a step.
+
+Channel state
+~~~~~~~~~~~~~
+
+A channel's context is its history ``B[0..1023]`` and its trie rows
+``R[0..255]``. Its encoder state is:
+
+=====  =====  ====================================================
+field  bits   meaning
+=====  =====  ====================================================
+C1     9      next codeword to assign (4 to 510)
+C2     4      codeword size (6 to 9)
+W      10     history write pointer (address of the next byte)
+G      8      generation tag
+=====  =====  ====================================================
+
+A channel with no saved context starts with C1 = 4, C2 = 6, W = 0, G = 0,
+every trie row cleared and the history cleared.
+
+The encoder state word is 32 bits: C1 in [8:0], C2 in [12:9], W in [22:13],
+G in [30:23], and bit 31 zero.
+
+Trie rows
+~~~~~~~~~
+
+A string of two or more bytes is a node with a codeword. Its parent is
+another node or a single byte. A parent's key is 10 bits: a single byte
+``c`` has key ``512 + c``, and a node has its codeword as key.
+
+A row is 64 bits:
+
+=======  =====================================================
+bits     field
+=======  =====================================================
+63       valid
+62:55    generation tag
+54:45    parent key
+44:37    character
+36:28    codeword
+27:18    history address of the node's last byte when it was made
+17:0     zero
+=======  =====================================================
+
+The row of parent key ``p`` and character ``c`` is::
+
+    h(p, c) = c ^ {p[4:0], p[7:5]} ^ {p[9:8], 6'b000000}
+
+A lookup hits when the row is valid, its tag equals G, and its parent and
+character equal the key. An insertion writes the row whatever it held
+before, so a node that loses its row can no longer be found. This costs
+compression and never correctness, because the decoder learns codewords from
+the stream and not from the table.
+
+Encoding a packet
+~~~~~~~~~~~~~~~~~
+
+``append(x)`` writes ``B[W] = x`` and advances W modulo 1024. The current
+string ``cur`` is empty at the start of every packet. For each input byte
+``x`` at index ``i`` of the packet:
+
+1. If ``cur`` is empty, ``cur`` becomes the single byte ``x``; append ``x``.
+2. Otherwise look up (key of ``cur``, ``x``). On a hit, ``cur`` becomes the
+   row's node, with the row's codeword and history address; append ``x``.
+3. On a miss, send ``cur``: an ordinal for a single byte, otherwise its
+   codeword (with any STEPUP first).
+
+   a. If ``cur`` is a node, find the extension length ``L``: the number of
+      bytes, at most 255 and at most the rest of the packet, for which
+      input byte ``i + k`` equals ``B[(a + 1 + k) mod 1024]``, where ``a`` is
+      the node's history address, compared one byte at a time with every
+      earlier byte already appended. Send the extension field.
+   b. If C1 < 510, write the row ``h(key, x)`` as a valid row of tag G with
+      codeword C1 and history address W (the address that ``x`` takes), and
+      advance C1. If C1 = 510, send REINIT instead, advance G modulo 256,
+      set C1 = 4 and C2 = 6, and clear row G (the new tag).
+   c. If ``L > 0``, append the ``L`` bytes, skip them, and leave ``cur``
+      empty. Otherwise ``cur`` becomes the single byte ``x``; append ``x``.
+
+At the end of the packet, send ``cur`` if it is not empty (a node with an
+empty extension field), then FLUSH and the padding.
+
+Clearing row G at each REINIT makes a tag safe to reuse: a row written in
+generation ``g`` is cleared in one of the generations ``g + 1`` to
+``g + 256``, at or before the start of generation ``g + 256``.
+
+The comparison in step 3a may reach bytes that the same extension has just
+appended, which is how a repeat overlaps its own input. It never reaches a
+byte at or after the current input byte, because a node's history address
+always lies before the byte that follows the node.
+
+Decoding
+~~~~~~~~
+
+The decoder keeps its own history, codeword table, C1, C2 and G. It reads
+tokens at its current C2. A codeword's string is its parent's string and its
+character. The decoder enters each codeword when the byte that follows its
+string is known: the first byte of the next token's output, or the first
+byte of an extension. REINIT drops the table and any pending entry. An
+extension copies ``L`` bytes one at a time from the history address after
+the codeword's stored address. The project's reference model
+(``model/lzjh.py``) and its independent decoder (``model/decode.py``) follow
+this section, and every encoded case is decoded back to its input.
+
+Lane
+----
+
+A lane compresses one channel at a time. Its units are the lookahead
+buffer, trie search and update, the match-extend compare and the codeword
+packer.
+
+SRAM timing
+~~~~~~~~~~~
+
+The SRAMs deliver read data 5.15 ns after the clock at the slow corner, so
+every SRAM output goes straight into a register. A lane drives its SRAM
+request in cycle ``n`` (captured at the end of cycle ``n``); the word is
+registered at the end of cycle ``n + 1`` and used in cycle ``n + 2``, which
+also computes the next request. A dependent lookup therefore takes two
+cycles, and trie search runs at one byte every two cycles. The trie SRAM is
+free in the other cycle, which carries the insertion write or the REINIT
+clear.
+
+Trie search
+~~~~~~~~~~~
+
+The loop is: registered row, key compare, next key, hash, SRAM address. A
+lookup whose key equals the pending insertion is answered from the insert
+register, so a string that repeats at once (input ``aaa``) matches the node
+made one byte earlier.
+
+Match extension
+~~~~~~~~~~~~~~~
+
+On a miss after a node, the lane reads one history word per cycle from the
+address after the node's stored address and compares up to four bytes a
+cycle against the lookahead. A mismatch in the registered word stops the
+extension in the same cycle. Consumed bytes stay in the lookahead until
+their history word is written, and any history byte at or beyond the
+written pointer is taken from the lookahead. History words are written with
+the byte mask in cycles with no extension read.
+
+Lookahead and credits
+~~~~~~~~~~~~~~~~~~~~~
+
+The lookahead holds 32 bytes, as sixteen 16-bit transfers. The top sends a
+transfer on ``ing_`` only with a credit for that lane; each lane starts with
+16 credits, and returns one when a transfer's bytes are consumed and
+written to the history.
+
+Packer
+~~~~~~
+
+The packer turns tokens into 16-bit words, with a byte-valid pair and a
+last flag on the word that ends a packet. It sends a word only with an
+egress credit for its lane.
+
+Partition
+---------
+
+Each partition has three context slots, each a 256x32 history SRAM and a
+256x64 trie SRAM. Each lane is bound to one slot, and the third slot is the
+shadow, which the context link loads and unloads. When the top rebinds a
+lane, the lane takes the shadow slot and its old slot becomes the shadow. A
+shadow turnaround swaps in place: at each address the old word is read and
+sent, then the new word is written, so unload and load overlap. A clear
+writes zeros in place of the new words.
+
+Every partition input is registered first, and every output comes from a
+register. The SRAM output registers sit beside their SRAMs.
+
+Context format
+--------------
+
+A context is 384 words of 64 bits at ``CTX_BASE + 4096 * channel``:
+
+=========  ==============================================================
+words      contents
+=========  ==============================================================
+0 to 127   history: word ``w`` holds row ``2w`` in [31:0] and row ``2w + 1``
+           in [63:32]; byte ``k`` of a row is bits ``8k + 7 : 8k``
+128 to 383 trie row ``w - 128``
+=========  ==============================================================
+
+The context mover moves a context as 24 bursts of 16 beats, in word order.
+
+Channel scheduling
+------------------
+
+A channel's context lives in exactly one place at a time: memory, a shadow
+slot, or a lane's slot. A lane is bound to at most one channel. A packet is
+the bytes of one channel up to the beat with ``in_last``. A run is the
+sequence of a channel's packets on one lane, and ends when the lane is
+rebound.
+
+Hints
+~~~~~
+
+A hint beat announces channel ``C`` and names its predecessor ``P`` on the
+same lane. If ``P`` is bound to a lane with no successor, ``C`` becomes that
+lane's successor and is loaded into the shadow of its partition once the
+shadow is free. A hint for a channel that is already bound, loaded or
+waiting is dropped. A hint whose predecessor is not bound, or whose
+predecessor's lane already has a successor, is dropped, and the run is then
+handled as unannounced.
+
+Run start
+~~~~~~~~~
+
+When the first data beat of ``C`` reaches the ingress:
+
+1. If ``C`` is bound to a lane, its bytes go to that lane.
+2. If ``C`` is a lane's successor and loaded in the shadow, the lane is
+   rebound at its packet boundary, and the bytes follow.
+3. Otherwise ``C`` is unannounced. The ingress holds the beat, and the
+   scheduler picks a lane: an unbound lane first, else a lane whose channel
+   is between packets and which has no successor, in round-robin order. It
+   loads ``C`` into that partition's shadow and rebinds the lane.
+
+The ingress port stalls while a beat waits for its lane.
+
+Write-back
+~~~~~~~~~~
+
+After a rebind the old slot is written back to memory. If a successor for
+the partition's other lane is waiting, the write-back and its load share one
+shadow turnaround. A channel whose context is being written back is not
+resident, so a beat for it waits and then starts an unannounced run. The
+context mover reads a channel only after the write response of that
+channel's last write-back.
+
+A channel whose channel-valid bit is 0 has no saved context. Its load is a
+clear and its encoder state is the initial one. Its first write-back sets
+the bit.
+
+Errors
+~~~~~~
+
+An error response (SLVERR or DECERR) on a read or a write burst marks the
+channel failed, records it, and raises ``s_axil_irq``. A failed load leaves
+the shadow invalid and the lane keeps its channel. A failed channel's beats
+are accepted and dropped. Writing the channel's number to CHANNEL_RESET
+clears its failed and channel-valid bits, and it then starts again from an
+empty dictionary.
+
+Egress
+------
+
+Each lane's 16-bit words are assembled into 64-bit beats in its own queue.
+A per-lane FIFO of packet ends holds the channel and output byte count of
+each packet. The port takes beats from the lanes in round-robin order, one
+beat at a time. The 256x64 egress buffer holds eight 32-word lane queues and
+is written only while the port stalls.
+
+Byte counters
+-------------
+
+Two 256x32 SRAMs count each channel's input and output bytes. The input
+count is added at each packet's last ingress beat, and the output count at
+each packet's last egress beat.
+
+Clocks, resets and modes
+------------------------
+
+=============  ===================================  ================
+clock          source                               period (func)
+=============  ===================================  ================
+core_clk       input port                           6.667 ns
+axil_clk       divide-by-two register on core_clk   13.333 ns
+s_axil_aclk    axil_clk forwarded to an output      13.333 ns
+=============  ===================================  ================
+
+Transfers between core_clk and axil_clk are synchronous. In shift mode
+``test_mode`` selects core_clk in place of the divided clock, and core_clk
+runs at 40 ns.
+
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer at each level. The partitions get the top's synchronized reset
+as a registered input. While it is asserted, the divider is held low by the
+synchronized reset registered once more on core_clk, so axil_clk stops low
+after a full phase. ``s_axil_aresetn`` is released through a two-flop
+synchronizer on axil_clk. In shift mode each reset synchronizer passes its
+raw reset port, so a shift never resets a chain.
+
+Modes are ``func`` (``test_mode`` and ``scan_en`` held at 0) and ``shift``
+(both held at 1, core_clk at 40 ns). Clock gates are ``sg13g2_slgcp_1``
+behind a wrapper, with ``test_mode`` on the test enable.
