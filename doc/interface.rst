@@ -218,3 +218,59 @@ with clear. ``ctx_done`` follows its last SRAM write and its last unload
 word. A bind is sent only while the shadow holds the new channel's context
 and no shadow operation is under way. After ``ctl_end_valid`` the old slot
 is the shadow.
+
+Resets
+------
+
+=================  ==========  =====================================================
+reset              minimum     what it clears
+=================  ==========  =====================================================
+rst_n              16 cycles   everything on core_clk and the register file's
+                   of core_clk configuration: bindings, shadows, the channel-valid and
+                               failed vectors, every queue and credit, the context
+                               mover, CONTROL, CTX_BASE, IRQ_ENABLE, IRQ_STATUS and
+                               ERROR_INFO; the byte counters are cleared afterwards
+s_axil_aresetn     4 cycles    the AXI4-Lite handshake and response state only
+                   of axil_clk
+=================  ==========  =====================================================
+
+``rst_n`` is asserted asynchronously. While the synchronized reset is low,
+``in_ready``, ``out_valid``, every ``m_axi_*`` valid and ready and every
+``s_axil_*`` ready and valid are 0, and ``s_axil_aclk`` stops low after
+completing its current phase. After ``rst_n`` is released, the byte counters
+are cleared in 256 cycles, and ``in_ready`` stays 0 until that is done and
+CONTROL.ENABLE is set. Every channel then starts from an empty dictionary.
+A burst on the context port that the reset cuts short is abandoned, so the
+memory side must be reset with ``rst_n``.
+
+``s_axil_aresetn`` alone leaves the engine running: the configuration, the
+channels, the context moves and the counters are not disturbed. While it is
+low, and for two cycles of ``axil_clk`` after it is released, the AXI4-Lite
+port accepts nothing. A transaction cut short by it is lost and gets no
+response. It must be asserted while ``s_axil_aclk`` runs, that is, while
+``rst_n`` is high.
+
+Requests that meet
+------------------
+
+=============================================  ==========================================
+case                                           outcome
+=============================================  ==========================================
+the same channel hinted twice                  the second hint is dropped
+a hint for a channel that is bound or loaded   dropped
+a hint whose predecessor is not bound          dropped; the run starts unannounced
+two hints for the lanes of one partition       the second waits until the shadow is free;
+                                               its run's first beat stalls the ingress
+                                               until then
+a beat for a channel being written back        the ingress stalls until the write-back
+                                               ends, then the run starts unannounced
+both lanes of a partition end runs together    one shadow turnaround each, in the order
+                                               of their first beats
+a register read during a counter update        the value before or after the update,
+                                               never a mix
+an AXI4-Lite write and read together           both are served; their order is free
+CHANNEL_RESET for a resident channel           ignored
+a context error while another is pending       the first stays in ERROR_INFO;
+                                               IRQ_STATUS stays set
+CTX_BASE written while contexts move           moves under way finish at the old base
+=============================================  ==========================================
