@@ -152,7 +152,9 @@ generation ``g`` is cleared in one of the generations ``g + 1`` to
 The comparison in step 3a may reach bytes that the same extension has just
 appended, which is how a repeat overlaps its own input. It never reaches a
 byte at or after the current input byte, because a node's history address
-always lies before the byte that follows the node.
+always lies before the byte that follows the node. When the address equals
+W, the comparison reads the byte appended 1024 bytes earlier. History row
+``r`` byte ``k`` holds the byte appended at address ``4r + k``.
 
 Decoding
 ~~~~~~~~
@@ -201,8 +203,10 @@ On a miss after a node, the lane reads one history word per cycle from the
 address after the node's stored address and compares up to four bytes a
 cycle against the lookahead. A mismatch in the registered word stops the
 extension in the same cycle. Consumed bytes stay in the lookahead until
-their history word is written, and any history byte at or beyond the
-written pointer is taken from the lookahead. History words are written with
+their history word is written. A history byte whose address lies from the
+written pointer up to, but not including, W is taken from the lookahead.
+The byte at W itself is the one written 1024 bytes earlier, which the
+history SRAM still holds. History words are written with
 the byte mask in cycles with no extension read.
 
 Lookahead and credits
