@@ -235,6 +235,25 @@ shadow turnaround swaps in place: at each address the old word is read and
 sent, then the new word is written, so unload and load overlap. A clear
 writes zeros in place of the new words.
 
+Binding
+~~~~~~~
+
+A lane stops at every packet boundary. The partition counts the packets
+whose first transfer has reached each lane. The top sends a bind for a lane
+after the transfer that ends the lane's old run and no later than the new
+run's first transfer. When the bind arrives, the packets already queued but
+not begun still belong to the old run, so the lane resumes for each of them.
+Once they have all begun, the lane starts with the bind's encoder state on
+the shadow slot, and the partition reports the old state on ``ctl_end``.
+With no bind pending, a lane resumes only when the first transfer of a
+further packet has arrived. A partition takes one bind at a time: the next
+is sent after ``ctl_end``, and every bind is followed by at least one
+packet. The first bind of a lane that was never bound also gives
+``ctl_end``, whose state is then meaningless.
+
+A shadow turnaround (unload with load, or unload with clear) takes about
+1030 cycles with the links at full rate, and a single operation about 520.
+
 Every partition input is registered first, and every output comes from a
 register. The SRAM output registers sit beside their SRAMs.
 
