@@ -1,0 +1,168 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "model"))
+
+import lzjh  # noqa: E402
+
+WORDS = ("the of and to in is that for it as with was on be by this are from at or an "
+         "which have not had but were all their one can has more been will there would "
+         "lane channel packet history dictionary string codeword extension engine clock "
+         "memory word byte table search insert match length pointer state stream").split()
+
+
+def text(rng, size):
+    out = bytearray()
+    while len(out) < size:
+        word = rng.choice(WORDS)
+        if rng.random() < 0.1:
+            word = word.capitalize()
+        out += word.encode() + (b". " if rng.random() < 0.08 else b" ")
+    return bytes(out[:size])
+
+
+def noise(rng, size):
+    return bytes(rng.randrange(256) for _ in range(size))
+
+
+class Writer:
+
+    def __init__(self, stream):
+        self.stream = stream
+        self.encoders = {}
+        self.bytes_total = 0
+
+    def context(self, encoder):
+        for word in encoder.context_words()[:lzjh.HISTORY_WORDS]:
+            self.stream.write("%08x\n%08x\n" % (word & 0xFFFFFFFF, word >> 32))
+        for row in encoder.context_words()[lzjh.HISTORY_WORDS:]:
+            self.stream.write("%016x\n" % row)
+
+    def bind(self, channel, encoder=None):
+        if channel not in self.encoders:
+            self.encoders[channel] = encoder or lzjh.ChannelEncoder()
+        encoder = self.encoders[channel]
+        self.current = encoder
+        self.pending = "bind"
+
+    def packet(self, data, mode="random"):
+        encoder = self.current
+        if self.pending == "bind":
+            self.stream.write("bind %08x\n" % encoder.state_word())
+            self.context(encoder)
+        else:
+            self.stream.write("resume\n")
+        self.pending = "resume"
+        expected = encoder.encode_packet(data)
+        self.bytes_total += len(data)
+        self.stream.write("packet %s %d %s\n" % (mode, len(data), " ".join("%02x" % b for b in data)))
+        self.stream.write("expect %d %s\n" % (len(expected), " ".join("%02x" % b for b in expected)))
+        self.stream.write("state %08x\n" % encoder.state_word())
+
+    def check(self):
+        self.stream.write("check\n")
+        self.context(self.current)
+
+    def measure(self, name):
+        self.stream.write("measure %s\n" % name)
+
+    def report(self, name):
+        self.stream.write("report %s\n" % name)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("output")
+    parser.add_argument("--seed", type=int, default=1)
+    arguments = parser.parse_args()
+    rng = random.Random(arguments.seed)
+
+    with open(arguments.output, "w") as stream:
+        writer = Writer(stream)
+
+        # fresh channel, short packets and directed strings
+        writer.bind(0)
+        for size in range(1, 25):
+            writer.packet(text(rng, size))
+        for data in (b"aaa", b"a", b"aaaa", b"ab" * 9, b"abcabcabcabcabc", b"a" * 40,
+                     b"a" * 300, b"xyz" * 120, b"abcde" * 80, b"ab", b"ba", b"aaa"):
+            writer.packet(data)
+        for size in range(1, 25):
+            writer.packet(text(rng, size))
+        for period in range(1, 12):
+            writer.packet(noise(rng, period) * (600 // period))
+        writer.check()
+
+        # many packets on one channel, through several dictionary restarts
+        writer.bind(1)
+        for _ in range(300):
+            writer.packet(text(rng, rng.randrange(1, 48)))
+        for _ in range(60):
+            writer.packet(noise(rng, rng.randrange(1, 40)))
+        writer.check()
+
+        # non-initial start state
+        warm = lzjh.ChannelEncoder()
+        for _ in range(150):
+            warm.encode_packet(text(rng, rng.randrange(1, 64)))
+        writer.bind(2, warm)
+        for _ in range(40):
+            writer.packet(text(rng, rng.randrange(1, 64)))
+        writer.check()
+
+        # channels taking turns on the lane
+        for turn in range(6):
+            writer.bind(3 + turn % 3)
+            for _ in range(rng.randrange(1, 6)):
+                writer.packet(text(rng, rng.randrange(1, 80)))
+            writer.check()
+
+        # long repeats with rare differences
+        writer.bind(6)
+        for _ in range(20):
+            base = text(rng, rng.randrange(20, 200))
+            data = bytearray(base * rng.randrange(2, 6))
+            for _ in range(rng.randrange(0, 3)):
+                data[rng.randrange(len(data))] = rng.randrange(256)
+            writer.packet(bytes(data))
+        writer.check()
+
+        # throughput without gaps or backpressure
+        writer.bind(7)
+        writer.measure("text")
+        for _ in range(64):
+            writer.packet(text(rng, 64), mode="fast")
+        writer.report("text")
+        writer.check()
+        writer.bind(8)
+        writer.measure("incompressible")
+        for _ in range(64):
+            writer.packet(noise(rng, 64), mode="fast")
+        writer.report("incompressible")
+        writer.check()
+        writer.bind(10)
+        writer.measure("repeats")
+        for _ in range(16):
+            base = text(rng, rng.randrange(24, 64))
+            writer.packet((base * 8)[:256], mode="fast")
+        writer.report("repeats")
+        writer.check()
+        writer.bind(9)
+        writer.measure("latency")
+        writer.packet(text(rng, 8), mode="fast")
+        writer.report("latency")
+        writer.check()
+
+        stream.write("finish\n")
+
+    reinits = sum(e.stats["reinits"] for e in writer.encoders.values())
+    pointer_reads = sum(e.stats["pointer_reads"] for e in writer.encoders.values())
+    print("%d input bytes, %d dictionary restarts, %d reads at the write pointer"
+          % (writer.bytes_total, reinits, pointer_reads))
+
+
+if __name__ == "__main__":
+    main()
