@@ -46,8 +46,10 @@ in_hint         in   1      hint beat: announces ``in_channel``, whose run
 
 Only a packet's last beat may have fewer than eight bytes. ``in_keep`` and
 ``in_last`` are ignored on a hint beat. A run's first data beat must come
-after the last beat of its predecessor's run. Beats of different channels
-may interleave.
+after the last beat of its predecessor's run; with several hints for a
+channel, after the last beat of every predecessor they name. Beats of
+different channels may interleave, but at most eight channels (one a lane)
+may be inside a packet at one time.
 
 Egress stream
 ~~~~~~~~~~~~~

@@ -290,7 +290,9 @@ lane's successor and is loaded into the shadow of its partition once the
 shadow is free. A hint for a channel that is already bound, loaded or
 waiting is dropped. A hint whose predecessor is not bound, or whose
 predecessor's lane already has a successor, is dropped, and the run is then
-handled as unannounced.
+handled as unannounced. A hint for a failed channel is dropped. A hinted
+channel that is leaving its lane or being written back is loaded only after
+its last write response.
 
 Run start
 ~~~~~~~~~
@@ -298,28 +300,37 @@ Run start
 When the first data beat of ``C`` reaches the ingress:
 
 1. If ``C`` is bound to a lane, its bytes go to that lane.
-2. If ``C`` is a lane's successor and loaded in the shadow, the lane is
-   rebound at its packet boundary, and the bytes follow.
+2. If ``C`` is a lane's successor and loaded in the shadow, the top sends
+   the bind, and the lane is rebound at its packet boundary (see Binding),
+   after consuming every transfer sent before the bind. A beat for a
+   successor that is not loaded yet waits until it is.
 3. Otherwise ``C`` is unannounced. The ingress holds the beat, and the
    scheduler picks a lane: an unbound lane first, else a lane whose channel
    is between packets and which has no successor, in round-robin order. It
-   loads ``C`` into that partition's shadow and rebinds the lane.
+   loads ``C`` into that partition's shadow and rebinds the lane. If the
+   shadow holds a successor whose run has not started, that successor is
+   discarded and its lane loses it.
+
+The scheduler decides on a channel's descriptor row as updated by every
+write still pending.
 
 The ingress port stalls while a beat waits for its lane.
 
 Write-back
 ~~~~~~~~~~
 
-After a rebind the old slot is written back to memory. If a successor for
-the partition's other lane is waiting, the write-back and its load share one
-shadow turnaround. A channel whose context is being written back is not
+After a rebind the old slot is written back to memory. If a successor of a
+different channel for the partition's other lane is waiting, the write-back
+and its load share one shadow turnaround. A channel whose context is being written back is not
 resident, so a beat for it waits and then starts an unannounced run. The
 context mover reads a channel only after the write response of that
 channel's last write-back.
 
 A channel whose channel-valid bit is 0 has no saved context. Its load is a
-clear and its encoder state is the initial one. Its first write-back sets
-the bit.
+clear and its encoder state is the initial one. The write response of its
+first write-back sets the bit. Whether a load is a clear is decided when
+the load starts, after the write response of the channel's last
+write-back.
 
 Errors
 ~~~~~~
@@ -327,9 +338,15 @@ Errors
 An error response (SLVERR or DECERR) on a read or a write burst marks the
 channel failed, records it, and raises ``s_axil_irq``. A failed load leaves
 the shadow invalid and the lane keeps its channel. A failed channel's beats
-are accepted and dropped. Writing the channel's number to CHANNEL_RESET
+are accepted and dropped. An error response removes the channel from every
+lane's successor, and a failed channel is never loaded. A failed load still
+completes its turnaround, so the unload in it is written back. Writing the channel's number to CHANNEL_RESET
 clears its failed and channel-valid bits, and it then starts again from an
-empty dictionary.
+empty dictionary. CHANNEL_RESET is ignored while the channel is bound, in a
+shadow, leaving its lane, or being written back up to its last write
+response.
+
+The ownership protocol is model-checked (see Langholm-CMP protocol models).
 
 Egress
 ------
