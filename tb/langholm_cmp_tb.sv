@@ -1,0 +1,1463 @@
+module langholm_cmp_tb;
+
+  import lzjh_pkg::*;
+  import lzjh_encoder_pkg::*;
+  import scoreboard_pkg::*;
+
+  localparam logic [11:0] REGISTER_ID = 12'h000;
+  localparam logic [11:0] REGISTER_CONTROL = 12'h004;
+  localparam logic [11:0] REGISTER_CTX_BASE = 12'h008;
+  localparam logic [11:0] REGISTER_STATUS = 12'h00C;
+  localparam logic [11:0] REGISTER_IRQ_STATUS = 12'h010;
+  localparam logic [11:0] REGISTER_IRQ_ENABLE = 12'h014;
+  localparam logic [11:0] REGISTER_ERROR_INFO = 12'h018;
+  localparam logic [11:0] REGISTER_CHANNEL_RESET = 12'h01C;
+  localparam logic [11:0] REGISTER_INPUT_COUNT = 12'h800;
+  localparam logic [11:0] REGISTER_OUTPUT_COUNT = 12'hC00;
+  localparam logic [31:0] ID_VALUE = 32'h4C43_0100;
+
+  localparam int RESET_CYCLES = 16;
+  localparam int REGISTER_RESET_CYCLES = 4;
+  localparam int COUNTER_CLEAR_CYCLES = 256;
+  localparam int STALL_LIMIT = 6000;
+  localparam int CASE_PACKETS = 1024;
+  localparam int CASE_BYTES = 262144;
+
+  // clock and reset
+  real period_ns = 6.667;
+  logic bench_clk = 1'b0;
+  logic core_clk;
+  logic rst_n = 1'b1;
+  logic s_axil_aresetn = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = 8'd0;
+  logic [7:0] scan_out;
+
+  // streams
+  logic in_valid;
+  logic in_ready;
+  logic [63:0] in_data;
+  logic [7:0] in_keep;
+  logic [7:0] in_channel;
+  logic in_last;
+  logic in_hint;
+  logic out_valid;
+  logic out_ready;
+  logic [63:0] out_data;
+  logic [7:0] out_keep;
+  logic [7:0] out_channel;
+  logic out_last;
+  logic ready_was_low;
+
+  // context port
+  logic m_axi_awvalid;
+  logic m_axi_awready;
+  logic [31:0] m_axi_awaddr;
+  logic [7:0] m_axi_awlen;
+  logic [2:0] m_axi_awsize;
+  logic [1:0] m_axi_awburst;
+  logic m_axi_wvalid;
+  logic m_axi_wready;
+  logic [63:0] m_axi_wdata;
+  logic [7:0] m_axi_wstrb;
+  logic m_axi_wlast;
+  logic m_axi_bvalid;
+  logic m_axi_bready;
+  logic [1:0] m_axi_bresp;
+  logic m_axi_arvalid;
+  logic m_axi_arready;
+  logic [31:0] m_axi_araddr;
+  logic [7:0] m_axi_arlen;
+  logic [2:0] m_axi_arsize;
+  logic [1:0] m_axi_arburst;
+  logic m_axi_rvalid;
+  logic m_axi_rready;
+  logic [63:0] m_axi_rdata;
+  logic [1:0] m_axi_rresp;
+  logic m_axi_rlast;
+
+  // register port
+  logic s_axil_aclk;
+  logic s_axil_awvalid;
+  logic s_axil_awready;
+  logic [11:0] s_axil_awaddr;
+  logic s_axil_wvalid;
+  logic s_axil_wready;
+  logic [31:0] s_axil_wdata;
+  logic [3:0] s_axil_wstrb;
+  logic s_axil_bvalid;
+  logic s_axil_bready;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_arvalid;
+  logic s_axil_arready;
+  logic [11:0] s_axil_araddr;
+  logic s_axil_rvalid;
+  logic s_axil_rready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+  logic s_axil_irq;
+
+  langholm_cmp dut (
+    .core_clk(core_clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .in_valid(in_valid),
+    .in_ready(in_ready),
+    .in_data(in_data),
+    .in_keep(in_keep),
+    .in_channel(in_channel),
+    .in_last(in_last),
+    .in_hint(in_hint),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .out_data(out_data),
+    .out_keep(out_keep),
+    .out_channel(out_channel),
+    .out_last(out_last),
+    .m_axi_awvalid(m_axi_awvalid),
+    .m_axi_awready(m_axi_awready),
+    .m_axi_awaddr(m_axi_awaddr),
+    .m_axi_awlen(m_axi_awlen),
+    .m_axi_awsize(m_axi_awsize),
+    .m_axi_awburst(m_axi_awburst),
+    .m_axi_wvalid(m_axi_wvalid),
+    .m_axi_wready(m_axi_wready),
+    .m_axi_wdata(m_axi_wdata),
+    .m_axi_wstrb(m_axi_wstrb),
+    .m_axi_wlast(m_axi_wlast),
+    .m_axi_bvalid(m_axi_bvalid),
+    .m_axi_bready(m_axi_bready),
+    .m_axi_bresp(m_axi_bresp),
+    .m_axi_arvalid(m_axi_arvalid),
+    .m_axi_arready(m_axi_arready),
+    .m_axi_araddr(m_axi_araddr),
+    .m_axi_arlen(m_axi_arlen),
+    .m_axi_arsize(m_axi_arsize),
+    .m_axi_arburst(m_axi_arburst),
+    .m_axi_rvalid(m_axi_rvalid),
+    .m_axi_rready(m_axi_rready),
+    .m_axi_rdata(m_axi_rdata),
+    .m_axi_rresp(m_axi_rresp),
+    .m_axi_rlast(m_axi_rlast),
+    .s_axil_aclk(s_axil_aclk),
+    .s_axil_aresetn(s_axil_aresetn),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .s_axil_irq(s_axil_irq)
+  );
+
+  stream_driver u_ingress (
+    .clock(bench_clk),
+    .in_valid(in_valid),
+    .in_ready(in_ready),
+    .in_data(in_data),
+    .in_keep(in_keep),
+    .in_channel(in_channel),
+    .in_last(in_last),
+    .in_hint(in_hint)
+  );
+
+  stream_monitor u_egress (
+    .clock(bench_clk),
+    .rst_n(rst_n),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .out_data(out_data),
+    .out_keep(out_keep),
+    .out_channel(out_channel),
+    .out_last(out_last),
+    .ready_was_low(ready_was_low)
+  );
+
+  axi_memory u_memory (
+    .clock(bench_clk),
+    .rst_n(rst_n),
+    .awvalid(m_axi_awvalid),
+    .awready(m_axi_awready),
+    .awaddr(m_axi_awaddr),
+    .awlen(m_axi_awlen),
+    .awsize(m_axi_awsize),
+    .awburst(m_axi_awburst),
+    .wvalid(m_axi_wvalid),
+    .wready(m_axi_wready),
+    .wdata(m_axi_wdata),
+    .wstrb(m_axi_wstrb),
+    .wlast(m_axi_wlast),
+    .bvalid(m_axi_bvalid),
+    .bready(m_axi_bready),
+    .bresp(m_axi_bresp),
+    .arvalid(m_axi_arvalid),
+    .arready(m_axi_arready),
+    .araddr(m_axi_araddr),
+    .arlen(m_axi_arlen),
+    .arsize(m_axi_arsize),
+    .arburst(m_axi_arburst),
+    .rvalid(m_axi_rvalid),
+    .rready(m_axi_rready),
+    .rdata(m_axi_rdata),
+    .rresp(m_axi_rresp),
+    .rlast(m_axi_rlast)
+  );
+
+  axil_driver u_registers (
+    .clock(bench_clk),
+    .aclk(s_axil_aclk),
+    .rst_n(rst_n),
+    .aresetn(s_axil_aresetn),
+    .awvalid(s_axil_awvalid),
+    .awready(s_axil_awready),
+    .awaddr(s_axil_awaddr),
+    .wvalid(s_axil_wvalid),
+    .wready(s_axil_wready),
+    .wdata(s_axil_wdata),
+    .wstrb(s_axil_wstrb),
+    .bvalid(s_axil_bvalid),
+    .bready(s_axil_bready),
+    .bresp(s_axil_bresp),
+    .arvalid(s_axil_arvalid),
+    .arready(s_axil_arready),
+    .araddr(s_axil_araddr),
+    .rvalid(s_axil_rvalid),
+    .rready(s_axil_rready),
+    .rdata(s_axil_rdata),
+    .rresp(s_axil_rresp)
+  );
+
+  scoreboard board;
+  lzjh_encoder encoders [256];
+  string test = "workload";
+  longint cycle = 0;
+  longint watchdog_cycles = 400000;
+  int enable_state = 0;
+  int packet_count = 0;
+  int max_packet = 65536;
+  int model_errors = 0;
+  int unsigned random_state = 32'd1;
+  logic [31:0] context_base = 32'h0010_0000;
+  bit failed [256];
+  int last_of_stream [8];
+  bit checks_on = 1'b0;
+
+  // case files
+  logic [159:0] case_packets [0:CASE_PACKETS - 1];
+  logic [7:0] case_input [0:CASE_BYTES - 1];
+  logic [7:0] case_expect [0:CASE_BYTES - 1];
+  logic [31:0] case_count [0:0];
+  string case_name = "";
+  string case_folder = "tests/cases";
+
+  // the bench acts 1 ns ahead of each core_clk edge and drives 1 ns after it
+  always #(period_ns / 2.0) bench_clk = ~bench_clk;
+  assign #1 core_clk = bench_clk;
+
+  always @(posedge bench_clk) begin
+    cycle <= cycle + 1;
+    if (cycle > watchdog_cycles) begin
+      $display("ERROR cycle %0d: watchdog, test %s did not finish", cycle, test);
+      $display("ingress: %0d beats and %0d bytes taken, %0d beats queued, channel %0d hint %0d waiting %0d cycles",
+               u_ingress.accepted_beats, u_ingress.accepted_bytes, u_ingress.beats.size(), u_ingress.current.channel,
+               u_ingress.current.hint, u_ingress.stalled);
+      $display("egress: %0d beats taken, %0d packets checked, %0d owed; context port: %0d read and %0d write bursts",
+               u_egress.accepted_beats, board.packets_checked, board.owed(), u_memory.read_bursts, u_memory.write_bursts);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  function void error(string text);
+    board.error(cycle, text);
+  endfunction
+
+  function void note(string text);
+    $display("cycle %0d: %s", cycle, text);
+  endfunction
+
+  // nothing is accepted while the core is in reset
+  int core_release_edges = 0;
+  always @(posedge bench_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_release_edges <= 0;
+    end else if (core_release_edges < 100000) begin
+      core_release_edges <= core_release_edges + 1;
+    end
+  end
+
+  int quiet_failures = 0;
+  function void check_quiet(string when);
+    if (in_ready || out_valid || m_axi_awvalid || m_axi_wvalid || m_axi_bready || m_axi_arvalid || m_axi_rready
+        || s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid) begin
+      quiet_failures = quiet_failures + 1;
+      if (quiet_failures == 1) begin
+        error($sformatf("%s: in_ready %0d out_valid %0d m_axi aw/w/b/ar/r %0d%0d%0d%0d%0d s_axil aw/w/ar/b/r %0d%0d%0d%0d%0d",
+                        when, in_ready, out_valid, m_axi_awvalid, m_axi_wvalid, m_axi_bready, m_axi_arvalid, m_axi_rready,
+                        s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
+      end else begin
+        board.errors = board.errors + 1;
+      end
+    end
+  endfunction
+
+  always @(posedge bench_clk) begin
+    if (checks_on) begin
+      if (!rst_n || core_release_edges < 2) begin
+        check_quiet("core reset");
+      end else if (in_ready && (core_release_edges < 2 + COUNTER_CLEAR_CYCLES || enable_state == 0)) begin
+        error($sformatf("in_ready high %0d cycles after rst_n rose, enable state %0d", core_release_edges, enable_state));
+      end
+    end
+  end
+
+  always @(negedge rst_n) begin
+    #(period_ns / 10.0);
+    if (checks_on && !rst_n) check_quiet("rst_n asserted");
+  end
+
+  // divided clock pulses are never cut short
+  realtime aclk_edge = 0.0;
+  bit aclk_checked = 1'b0;
+  always @(s_axil_aclk) begin
+    if (aclk_checked && $realtime - aclk_edge < 0.99 * period_ns) begin
+      error($sformatf("s_axil_aclk phase of %0.3f ns, core_clk period %0.3f ns", $realtime - aclk_edge, period_ns));
+    end
+    aclk_edge = $realtime;
+  end
+
+  // a waiting beat is taken in time
+  bit stall_reported = 1'b0;
+  always @(posedge bench_clk) begin
+    if (u_ingress.stalled > STALL_LIMIT && !ready_was_low && rst_n && enable_state == 2 && !stall_reported) begin
+      error($sformatf("in_ready low for %0d cycles with a beat of channel %0d waiting (hint %0d)",
+                      u_ingress.stalled, u_ingress.current.channel, u_ingress.current.hint));
+      stall_reported = 1'b1;
+    end
+    if (u_ingress.stalled == 0) stall_reported = 1'b0;
+  end
+
+  // generated data
+  function automatic int unsigned next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic void make_data(int length, int style, ref byte unsigned data [$]);
+    string words [16] = '{"session ", "queue ", "tunnel ", "up ", "down ", "eth0 ", "rx_pkts=", "drops=0 ",
+                          "10.1.", "192.168.", "established ", "port ", "\n", "flow ", "id=", "len="};
+    string word;
+    data.delete();
+    while (data.size() < length) begin
+      case (style)
+        0: begin
+          word = words[next_random() % 16];
+          for (int index = 0; index < word.len() && data.size() < length; index++) data.push_back(word[index]);
+          if (next_random() % 3 == 0) begin
+            word = $sformatf("%0d ", next_random() % 5000);
+            for (int index = 0; index < word.len() && data.size() < length; index++) data.push_back(word[index]);
+          end
+        end
+        1: data.push_back(8'(next_random()));
+        default: data.push_back(8'(style));
+      endcase
+    end
+  endfunction
+
+  // register access
+  task automatic register_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    bit done;
+    u_registers.write(address, data, strobe, done);
+    if (!done) error($sformatf("register write to %03x got no response", address));
+  endtask
+
+  task automatic register_read(logic [11:0] address, output logic [31:0] data);
+    bit done;
+    u_registers.read(address, data, done);
+    if (!done) error($sformatf("register read from %03x got no response", address));
+  endtask
+
+  task automatic register_expect(logic [11:0] address, logic [31:0] expected, string name);
+    logic [31:0] data;
+    register_read(address, data);
+    if (data !== expected) error($sformatf("%s reads %08x, expected %08x", name, data, expected));
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge bench_clk);
+  endtask
+
+  // the bench's view of a core reset
+  function void forget_all();
+    u_ingress.flush();
+    u_egress.forget();
+    board.forget();
+    board.clear_counts();
+    for (int channel = 0; channel < 256; channel++) begin
+      encoders[channel].restart();
+      failed[channel] = 1'b0;
+    end
+    enable_state = 0;
+    u_memory.base = 32'd0;
+    u_memory.old_base = 32'd0;
+  endfunction
+
+  task automatic assert_core_reset(real offset);
+    @(posedge bench_clk);
+    #(offset);
+    rst_n = 1'b0;
+    forget_all();
+  endtask
+
+  task automatic release_core_reset(real offset);
+    repeat (RESET_CYCLES) @(posedge bench_clk);
+    #(offset);
+    if (s_axil_aclk !== 1'b0) error("s_axil_aclk is not low at the end of rst_n");
+    rst_n = 1'b1;
+    aclk_checked = 1'b1;
+  endtask
+
+  task automatic core_reset(real offset);
+    assert_core_reset(offset);
+    release_core_reset(offset);
+  endtask
+
+  task automatic register_port_reset(int length);
+    @(posedge s_axil_aclk);
+    #(period_ns / 2.0);
+    s_axil_aresetn = 1'b0;
+    repeat (length) @(posedge s_axil_aclk);
+    #(period_ns / 2.0);
+    s_axil_aresetn = 1'b1;
+  endtask
+
+  task automatic start_engine();
+    if (!s_axil_aresetn) begin
+      repeat (REGISTER_RESET_CYCLES + 1) @(posedge s_axil_aclk);
+      #(period_ns / 2.0);
+      s_axil_aresetn = 1'b1;
+    end
+    repeat (3) @(posedge s_axil_aclk);
+    register_write(REGISTER_CTX_BASE, context_base);
+    u_memory.base = context_base;
+    u_memory.old_base = context_base;
+    register_write(REGISTER_IRQ_ENABLE, 32'd1);
+    enable_state = 1;
+    register_write(REGISTER_CONTROL, 32'd1);
+    enable_state = 2;
+  endtask
+
+  // packets
+  function automatic int send_packet(int channel, const ref byte unsigned data [$], input int stream = -1);
+    int packet;
+    packet = packet_count;
+    packet_count = packet_count + 1;
+    encoders[channel].encode(data);
+    if (!failed[channel]) board.expect_packet(channel, packet, encoders[channel].result);
+    u_ingress.push_packet(channel, packet, data, stream);
+    return packet;
+  endfunction
+
+  function automatic void send_new(int channel, int length, int style, int stream = -1);
+    byte unsigned data [$];
+    make_data(length < max_packet ? length : max_packet, style, data);
+    void'(send_packet(channel, data, stream));
+  endfunction
+
+  task automatic load_case(string name);
+    case_name = name;
+    $readmemh({case_folder, "/", name, ".count.hex"}, case_count);
+    $readmemh({case_folder, "/", name, ".packets.hex"}, case_packets);
+    $readmemh({case_folder, "/", name, ".input.hex"}, case_input);
+    $readmemh({case_folder, "/", name, ".expect.hex"}, case_expect);
+    $display("case %s: %0d packets", name, case_count[0]);
+  endtask
+
+  function automatic int case_channel(int index);
+    return int'(case_packets[index][135:128]);
+  endfunction
+
+  // the bench's encoder must agree with the case file, which comes from the reference model
+  function automatic int send_case_packet(int index, int stream = -1);
+    logic [159:0] entry;
+    byte unsigned data [$];
+    byte unsigned expected [$];
+    int channel;
+    int packet;
+    bit same;
+    entry = case_packets[index];
+    channel = int'(entry[135:128]);
+    for (int offset = 0; offset < int'(entry[95:64]); offset++) data.push_back(case_input[int'(entry[127:96]) + offset]);
+    for (int offset = 0; offset < int'(entry[31:0]); offset++) expected.push_back(case_expect[int'(entry[63:32]) + offset]);
+    if (entry[136]) encoders[channel].restart();
+    encoders[channel].encode(data);
+    same = encoders[channel].result.size() == expected.size();
+    foreach (expected[position]) begin
+      if (same && encoders[channel].result[position] != expected[position]) same = 1'b0;
+    end
+    if (!same) begin
+      model_errors = model_errors + 1;
+      error($sformatf("bench encoder differs from case %s packet %0d (channel %0d): %0d bytes against %0d",
+                      case_name, index, channel, encoders[channel].result.size(), expected.size()));
+    end
+    packet = packet_count;
+    packet_count = packet_count + 1;
+    if (!failed[channel]) board.expect_packet(channel, packet, expected);
+    u_ingress.push_packet(channel, packet, data, stream);
+    return packet;
+  endfunction
+
+  // waits until every packet has left the egress, or until nothing moves for limit cycles
+  task automatic drain(int limit = 30000);
+    int waited;
+    longint beats;
+    waited = 0;
+    beats = 0;
+    while ((!u_ingress.idle() || board.owed() > 0) && waited < limit) begin
+      @(posedge bench_clk);
+      waited = waited + 1;
+      if (u_ingress.accepted_beats + u_egress.accepted_beats != beats) begin
+        beats = u_ingress.accepted_beats + u_egress.accepted_beats;
+        waited = 0;
+      end
+    end
+    if (waited >= limit) begin
+      error($sformatf("drain: nothing moved for %0d cycles, %0d beats not taken, %0d packets owed",
+                      limit, u_ingress.beats.size(), board.owed()));
+      board.report_owed(cycle);
+    end
+  endtask
+
+  task automatic wait_mover_idle();
+    logic [31:0] status;
+    int tries;
+    tries = 0;
+    do begin
+      wait_cycles(64);
+      register_read(REGISTER_STATUS, status);
+      tries = tries + 1;
+    end while ((status[24] || status[19:16] != 4'd0) && tries < 200);
+    if (tries >= 200) error($sformatf("context mover still busy, STATUS %08x", status));
+  endtask
+
+  task automatic check_counters(int first, int last, bit inputs = 1'b1);
+    logic [31:0] value;
+    for (int channel = first; channel <= last; channel++) begin
+      if (inputs && !failed[channel]) begin
+        register_read(REGISTER_INPUT_COUNT + 12'(4 * channel), value);
+        if (value != board.input_total[channel][31:0]) begin
+          error($sformatf("INPUT_COUNT of channel %0d is %0d, %0d bytes were sent", channel, value, board.input_total[channel]));
+        end
+      end
+      register_read(REGISTER_OUTPUT_COUNT + 12'(4 * channel), value);
+      if (value != board.output_total[channel][31:0]) begin
+        error($sformatf("OUTPUT_COUNT of channel %0d is %0d, %0d bytes were received", channel, value, board.output_total[channel]));
+      end
+    end
+  endtask
+
+  function automatic int rate(longint bytes, longint cycles);
+    if (cycles <= 0) return 0;
+    return int'((bytes * 1000) / cycles);
+  endfunction
+
+  // throughput over the marks of an interleave
+  task automatic measure(string figure, string egress_figure = "");
+    longint egress_start;
+    longint egress_end;
+    u_ingress.mark_cycle.delete();
+    u_ingress.mark_bytes.delete();
+    egress_start = 0;
+    egress_end = 0;
+    while (!u_ingress.mark_cycle.exists(1)) @(posedge bench_clk);
+    egress_start = u_egress.accepted_bytes;
+    while (!u_ingress.mark_cycle.exists(2)) @(posedge bench_clk);
+    egress_end = u_egress.accepted_bytes;
+    $display("FIGURE %s %0d", figure,
+             rate(u_ingress.mark_bytes[2] - u_ingress.mark_bytes[1], u_ingress.mark_cycle[2] - u_ingress.mark_cycle[1]));
+    if (egress_figure != "") begin
+      $display("FIGURE %s %0d", egress_figure,
+               rate(egress_end - egress_start, u_ingress.mark_cycle[2] - u_ingress.mark_cycle[1]));
+    end
+  endtask
+
+  // runs of the case on eight streams; a stream's next channel is hinted a quarter into the run before
+  task automatic stage_case_streams(int stagger);
+    int channels [$];
+    int runs [int][$];
+    int first [int][$];
+    int stream_of [int];
+    int members [$];
+    int slots [$];
+    int order [8][$];
+    int start_round [8];
+    int run_bytes;
+    int sent;
+    int previous;
+    int channel;
+    bit hinted;
+
+    // run starts per channel
+    for (int index = 0; index < int'(case_count[0]); index++) begin
+      channel = case_channel(index);
+      if (!runs.exists(channel)) channels.push_back(channel);
+      if (case_packets[index][137]) first[channel].push_back(index);
+      runs[channel].push_back(index);
+    end
+
+    // channel k and k + 8 share a stream
+    foreach (channels[position]) stream_of[channels[position]] = position % 8;
+
+    // run order per stream: each run of one channel, then of the other
+    for (int stream = 0; stream < 8; stream++) begin
+      for (int run = 0; run < 4; run++) begin
+        foreach (channels[position]) begin
+          if (stream_of[channels[position]] == stream && position / 8 == run % 2 && first[channels[position]].size() > run / 2) begin
+            order[stream].push_back(channels[position] + 256 * (run / 2));
+          end
+        end
+      end
+    end
+
+    for (int stream = 0; stream < 8; stream++) begin
+      previous = -1;
+      slots = order[stream];
+      foreach (slots[slot]) begin
+        int run;
+        int next_channel;
+        channel = slots[slot] % 256;
+        run = slots[slot] / 256;
+        next_channel = (slot + 1 < slots.size()) ? slots[slot + 1] % 256 : -1;
+        run_bytes = 0;
+        members = runs[channel];
+        foreach (members[position]) begin
+          int index;
+          index = members[position];
+          if (index >= first[channel][run] && (run + 1 >= first[channel].size() || index < first[channel][run + 1])) begin
+            run_bytes = run_bytes + int'(case_packets[index][95:64]);
+          end
+        end
+        sent = 0;
+        hinted = 1'b0;
+        foreach (members[position]) begin
+          int index;
+          index = members[position];
+          if (index >= first[channel][run] && (run + 1 >= first[channel].size() || index < first[channel][run + 1])) begin
+            void'(send_case_packet(index, stream));
+            sent = sent + int'(case_packets[index][95:64]);
+            if (!hinted && next_channel >= 0 && 4 * sent >= run_bytes) begin
+              u_ingress.push_hint(next_channel, channel, stream);
+              hinted = 1'b1;
+            end
+          end
+        end
+        previous = channel;
+      end
+      last_of_stream[stream] = previous;
+      start_round[stream] = stagger * stream;
+    end
+    u_ingress.interleave(start_round);
+  endtask
+
+  // the flush latency of single-beat packets on idle lanes
+  task automatic measure_flush_latency(int channels [$]);
+    byte unsigned data [$];
+    int packet;
+    foreach (channels[position]) begin
+      drain();
+      wait_cycles(100);
+      make_data(1 + (position * 3) % 8, 0, data);
+      packet = send_packet(channels[position], data);
+      board.latency_wanted[packet] = 1'b1;
+      drain();
+    end
+    $display("FIGURE flush_latency_cycles %0d", board.worst_latency);
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    int last_channels [$];
+    load_case("workload");
+    u_egress.ready_percent = 95;
+    u_memory.read_latency = 8;
+    u_memory.ready_percent = 90;
+    stage_case_streams(64);
+    measure("ingress_bytes_per_kcycle", "egress_bytes_per_kcycle");
+    drain();
+    for (int stream = 0; stream < 4; stream++) last_channels.push_back(last_of_stream[stream]);
+    u_egress.ready_percent = 100;
+    measure_flush_latency(last_channels);
+    check_counters(0, 255);
+  endtask
+
+  task automatic test_incompressible();
+    int start_round [8];
+    byte unsigned data [$];
+
+    // incompressible case, one run a channel
+    note("incompressible case, one run a channel");
+    load_case("incompressible");
+    u_egress.ready_percent = 100;
+    begin
+      int stream_of [int];
+      int streams;
+      streams = 0;
+      for (int index = 0; index < int'(case_count[0]); index++) begin
+        if (!stream_of.exists(case_channel(index))) begin
+          stream_of[case_channel(index)] = streams;
+          streams = streams + 1;
+        end
+        void'(send_case_packet(index, stream_of[case_channel(index)] % 8));
+      end
+    end
+    foreach (start_round[stream]) start_round[stream] = 0;
+    u_ingress.interleave(start_round);
+    measure("incompressible_bytes_per_kcycle", "incompressible_egress_bytes_per_kcycle");
+    drain();
+    check_counters(0, 255);
+
+    // aligned run ends: both lanes of every partition end together
+    note("aligned run ends: both lanes of every partition end together");
+    for (int stream = 0; stream < 8; stream++) begin
+      int channels [3];
+      channels = '{16 + stream, 24 + stream, 16 + stream};
+      for (int run = 0; run < 3; run++) begin
+        for (int part = 0; part < 4; part++) begin
+          make_data(1024, 0, data);
+          void'(send_packet(channels[run], data, stream));
+          if (part == 0 && run < 2) u_ingress.push_hint(channels[run + 1], channels[run], stream);
+        end
+      end
+    end
+    u_ingress.interleave(start_round);
+    measure("aligned_bytes_per_kcycle");
+    drain();
+  endtask
+
+  task automatic test_tagwrap();
+    load_case("tagwrap");
+    u_egress.ready_percent = 100;
+    for (int index = 0; index < int'(case_count[0]); index++) void'(send_case_packet(index));
+    drain();
+    if (encoders[case_channel(0)].reinits < 257) error($sformatf("tag wrap case has %0d reinitializations", encoders[case_channel(0)].reinits));
+    check_counters(case_channel(0), case_channel(0));
+  endtask
+
+  function automatic int stream_of(const ref int channels [$], input int channel);
+    foreach (channels[position]) begin
+      if (channels[position] == channel) return position % 8;
+    end
+    return 0;
+  endfunction
+
+  // the directed case: first runs side by side, then each channel leaves its
+  // lane, and second runs start unannounced, cleared by CHANNEL_RESET where the case restarts
+  task automatic directed_case();
+    int channels [$];
+    int second [int];
+    int filler;
+    int start_round [8];
+    foreach (start_round[stream]) start_round[stream] = 0;
+    load_case("directed");
+    for (int index = 0; index < int'(case_count[0]); index++) begin
+      int channel;
+      channel = case_channel(index);
+      if (case_packets[index][137] && index > 0 && channels.size() > 0 && channels[channels.size() - 1] == channel) begin
+        second[channel] = index;
+      end else if (case_packets[index][137]) begin
+        channels.push_back(channel);
+      end
+    end
+    for (int index = 0; index < int'(case_count[0]); index++) begin
+      if (!second.exists(case_channel(index)) || index < second[case_channel(index)]) begin
+        void'(send_case_packet(index, stream_of(channels, case_channel(index))));
+      end
+    end
+    u_ingress.interleave(start_round);
+    drain();
+
+    // every channel leaves its lane
+    note("every channel leaves its lane");
+    filler = 200;
+    foreach (channels[position]) begin
+      u_ingress.push_hint(filler + position, channels[position]);
+      send_new(filler + position, 64, 0);
+    end
+    drain();
+    wait_mover_idle();
+    foreach (channels[position]) begin
+      if (second.exists(channels[position]) && case_packets[second[channels[position]]][136]) begin
+        register_write(REGISTER_CHANNEL_RESET, 32'(channels[position]));
+      end
+    end
+    for (int index = 0; index < int'(case_count[0]); index++) begin
+      if (second.exists(case_channel(index)) && index >= second[case_channel(index)]) begin
+        void'(send_case_packet(index, stream_of(channels, case_channel(index))));
+      end
+    end
+    u_ingress.interleave(start_round);
+    drain();
+  endtask
+
+  task automatic test_directed();
+    byte unsigned pattern [$];
+    logic [31:0] value;
+    u_egress.ready_percent = 80;
+    directed_case();
+    check_counters(0, 255);
+
+    // a dirty slot: channels with equal data follow each other on one lane
+    note("a dirty slot: channels with equal data follow each other on one lane");
+    make_data(2000, 0, pattern);
+    void'(send_packet(100, pattern));
+    u_ingress.push_hint(101, 100);
+    void'(send_packet(101, pattern));
+    u_ingress.push_hint(102, 101);
+    void'(send_packet(102, pattern));
+    u_ingress.push_hint(103, 102);
+    void'(send_packet(103, pattern));
+    drain();
+
+    // requests that meet: a second hint, a hint for a bound channel, a hint after an unbound channel
+    note("requests that meet: a second hint, a hint for a bound channel, a hint after an unbound channel");
+    u_ingress.push_hint(104, 103);
+    u_ingress.push_hint(104, 103);
+    u_ingress.push_hint(102, 103);
+    u_ingress.push_hint(105, 99);
+    void'(send_packet(104, pattern));
+    void'(send_packet(105, pattern));
+
+    // a beat for a channel being written back
+    note("a beat for a channel being written back");
+    void'(send_packet(103, pattern));
+    drain();
+
+    // two hints for the lanes of one partition, and every lane position
+    note("two hints for the lanes of one partition, and every lane position");
+    for (int stream = 0; stream < 8; stream++) begin
+      send_new(110 + stream, 300, 0);
+    end
+    for (int stream = 0; stream < 8; stream++) begin
+      u_ingress.push_hint(120 + stream, 110 + stream);
+    end
+    for (int stream = 0; stream < 8; stream++) begin
+      send_new(120 + stream, 300, 0);
+    end
+    drain();
+    check_counters(100, 127);
+
+    // first use after reset: the slots still hold the old rows
+    note("first use after reset: the slots still hold the old rows");
+    core_reset(period_ns / 3.0);
+    start_engine();
+    for (int channel = 100; channel < 104; channel++) void'(send_packet(channel, pattern));
+    drain();
+    register_expect(REGISTER_INPUT_COUNT + 12'(4 * 110), 32'd0, "INPUT_COUNT of channel 110 after rst_n");
+    check_counters(100, 103);
+  endtask
+
+  task automatic test_flow();
+    byte unsigned data [$];
+
+    // every packet length from 1 to 24 on eight channels
+    note("every packet length from 1 to 24 on eight channels");
+    u_egress.ready_percent = 70;
+    for (int length = 1; length <= 24; length++) begin
+      for (int channel = 50; channel < 58; channel++) send_new(channel, length, (length + channel) % 3 == 1 ? 1 : 0);
+    end
+    drain();
+
+    // back-to-back short packets to one lane
+    note("back-to-back short packets to one lane");
+    u_egress.ready_percent = 50;
+    for (int count = 0; count < 150; count++) send_new(60, 1 + count % 12, 0);
+    drain();
+
+    // long egress stops under load
+    note("long egress stops under load");
+    u_egress.ready_percent = 100;
+    for (int round = 0; round < 3; round++) begin
+      for (int channel = 50; channel < 58; channel++) send_new(channel, 700, 0);
+      wait_cycles(200);
+      u_egress.hold_low = 1'b1;
+      wait_cycles(450 + 150 * round);
+      u_egress.hold_low = 1'b0;
+      drain();
+    end
+
+    // rebinding under egress backpressure
+    note("rebinding under egress backpressure");
+    u_egress.hold_low = 1'b1;
+    for (int count = 0; count < 3; count++) send_new(5, 100, 0);
+    u_ingress.push_hint(9, 5);
+    for (int count = 0; count < 3; count++) send_new(9, 100, 0);
+    u_ingress.push_hint(5, 9);
+    for (int count = 0; count < 2; count++) send_new(5, 60, 0);
+    wait_cycles(1500);
+    u_egress.hold_low = 1'b0;
+    drain();
+    check_counters(0, 63);
+  endtask
+
+  task automatic test_errors();
+    logic [31:0] value;
+    int injected;
+    u_egress.ready_percent = 90;
+    u_memory.read_latency = 6;
+
+    // background channels
+    note("background channels");
+    for (int channel = 40; channel < 44; channel++) send_new(channel, 400, 0);
+
+    // SLVERR on a write-back of channel 10
+    note("SLVERR on a write-back of channel 10");
+    send_new(10, 600, 0);
+    send_new(10, 500, 0);
+    u_memory.inject_write_channel = 10;
+    u_memory.inject_burst = 5;
+    u_memory.inject_response = 2'b10;
+    u_ingress.push_hint(11, 10);
+    send_new(11, 500, 0);
+    wait_irq(1'b1);
+    register_expect(REGISTER_IRQ_STATUS, 32'd1, "IRQ_STATUS after a write error");
+    register_expect(REGISTER_ERROR_INFO, 32'h8000_0000 | 32'h400 | (32'd2 << 8) | 32'd10, "ERROR_INFO after a write error");
+    failed[10] = 1'b1;
+    send_new(10, 300, 0);
+    send_new(11, 300, 0);
+    for (int channel = 40; channel < 44; channel++) send_new(channel, 400, 0);
+
+    // DECERR on one beat of a load of channel 12, while the first error is pending
+    note("DECERR on one beat of a load of channel 12, while the first error is pending");
+    send_new(12, 500, 0);
+    u_ingress.push_hint(13, 12);
+    send_new(13, 500, 0);
+    drain();
+    wait_mover_idle();
+    injected = u_memory.injected;
+    u_memory.inject_read_channel = 12;
+    u_memory.inject_burst = 3;
+    u_memory.inject_beat = 7;
+    u_memory.inject_response = 2'b11;
+    u_ingress.push_hint(12, 13);
+    while (u_memory.injected == injected) @(posedge bench_clk);
+    wait_cycles(400);
+    failed[12] = 1'b1;
+    send_new(12, 300, 0);
+    send_new(13, 200, 0);
+    drain();
+    register_expect(REGISTER_ERROR_INFO, 32'h8000_0000 | 32'h400 | (32'd2 << 8) | 32'd10, "ERROR_INFO keeps the first error");
+    register_expect(REGISTER_IRQ_STATUS, 32'd1, "IRQ_STATUS with two errors");
+    register_write(REGISTER_IRQ_STATUS, 32'd1);
+    wait_irq(1'b0);
+    register_expect(REGISTER_ERROR_INFO, 32'd0, "ERROR_INFO after IRQ_STATUS was cleared");
+
+    // SLVERR on every beat of a load of channel 14
+    note("SLVERR on every beat of a load of channel 14");
+    send_new(14, 500, 0);
+    u_ingress.push_hint(15, 14);
+    send_new(15, 500, 0);
+    drain();
+    wait_mover_idle();
+    u_memory.inject_read_channel = 14;
+    u_memory.inject_burst = 0;
+    u_memory.inject_beat = -1;
+    u_memory.inject_response = 2'b10;
+    u_ingress.push_hint(14, 15);
+    wait_irq(1'b1);
+    register_expect(REGISTER_ERROR_INFO, 32'h8000_0000 | (32'd2 << 8) | 32'd14, "ERROR_INFO after a read SLVERR");
+    failed[14] = 1'b1;
+    send_new(14, 300, 0);
+    send_new(15, 300, 0);
+    drain();
+    register_write(REGISTER_IRQ_STATUS, 32'd1);
+    wait_irq(1'b0);
+
+    // DECERR on a write-back of channel 16
+    note("DECERR on a write-back of channel 16");
+    send_new(16, 500, 0);
+    u_memory.inject_write_channel = 16;
+    u_memory.inject_burst = 0;
+    u_memory.inject_response = 2'b11;
+    u_ingress.push_hint(17, 16);
+    send_new(17, 500, 0);
+    wait_irq(1'b1);
+    register_expect(REGISTER_ERROR_INFO, 32'h8000_0000 | 32'h400 | (32'd3 << 8) | 32'd16, "ERROR_INFO after a write DECERR");
+    failed[16] = 1'b1;
+    send_new(16, 300, 0);
+    drain();
+    register_write(REGISTER_IRQ_STATUS, 32'd1);
+    wait_irq(1'b0);
+    wait_mover_idle();
+
+    // restart the failed channels; a resident channel ignores CHANNEL_RESET
+    note("restart the failed channels; a resident channel ignores CHANNEL_RESET");
+    register_write(REGISTER_CHANNEL_RESET, 32'd17);
+    foreach (failed[channel]) begin
+      if (failed[channel]) begin
+        register_write(REGISTER_CHANNEL_RESET, 32'(channel));
+        encoders[channel].restart();
+        failed[channel] = 1'b0;
+        send_new(channel, 400, 0);
+        send_new(channel, 300, 0);
+      end
+    end
+    send_new(17, 300, 0);
+    for (int channel = 40; channel < 44; channel++) send_new(channel, 400, 0);
+    drain();
+    register_expect(REGISTER_IRQ_STATUS, 32'd0, "IRQ_STATUS after the restarts");
+    check_counters(40, 43);
+    check_counters(10, 17, 1'b0);
+  endtask
+
+  task automatic wait_irq(logic level);
+    int waited;
+    waited = 0;
+    while (s_axil_irq !== level && waited < 30000) begin
+      @(posedge bench_clk);
+      waited = waited + 1;
+    end
+    if (waited >= 30000) error($sformatf("s_axil_irq did not go to %0d", level));
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] read_value;
+    bit reading;
+    int channel;
+    longint beats;
+
+    // fields and reset values
+    note("fields and reset values");
+    register_expect(REGISTER_ID, ID_VALUE, "ID");
+    register_expect(REGISTER_CONTROL, 32'd1, "CONTROL");
+    register_expect(REGISTER_CTX_BASE, context_base, "CTX_BASE");
+    register_expect(REGISTER_IRQ_STATUS, 32'd0, "IRQ_STATUS");
+    register_expect(REGISTER_IRQ_ENABLE, 32'd1, "IRQ_ENABLE");
+    register_expect(REGISTER_ERROR_INFO, 32'd0, "ERROR_INFO");
+    register_expect(12'h020, 32'd0, "address 020");
+    register_expect(12'h7FC, 32'd0, "address 7FC");
+    register_write(12'h020, 32'hFFFF_FFFF);
+    register_expect(12'h020, 32'd0, "address 020 after a write");
+    register_write(REGISTER_ID, 32'h1234_5678);
+    register_expect(REGISTER_ID, ID_VALUE, "ID after a write");
+    register_write(REGISTER_CTX_BASE, 32'hFFFF_FFFF, 4'b0100);
+    register_expect(REGISTER_CTX_BASE, (context_base & 32'hFF0F_FFFF) | 32'h00F0_0000, "CTX_BASE after a one-byte write");
+    register_write(REGISTER_CTX_BASE, 32'h2345_6789);
+    register_expect(REGISTER_CTX_BASE, 32'h2340_0000, "CTX_BASE");
+    register_write(REGISTER_CTX_BASE, context_base);
+    register_write(REGISTER_IRQ_ENABLE, 32'hFFFF_FFFE);
+    register_expect(REGISTER_IRQ_ENABLE, 32'd0, "IRQ_ENABLE");
+    register_write(REGISTER_IRQ_ENABLE, 32'd1);
+
+    // a write and a read together
+    note("a write and a read together");
+    fork
+      register_write(REGISTER_IRQ_ENABLE, 32'd1);
+      register_read(REGISTER_ID, read_value);
+    join
+    if (read_value != ID_VALUE) error($sformatf("ID read beside a write gives %08x", read_value));
+
+    // counters read during run ends on every lane
+    note("counters read during run ends on every lane");
+    u_egress.ready_percent = 85;
+    for (int round = 0; round < 3; round++) begin
+      for (int stream = 0; stream < 8; stream++) begin
+        int previous;
+        int next;
+        previous = 64 + stream + 8 * ((round + 1) % 2);
+        next = 64 + stream + 8 * (round % 2);
+        if (round > 0) u_ingress.push_hint(next, previous, stream);
+        for (int count = 0; count < 4; count++) begin
+          byte unsigned data [$];
+          make_data(40 + 37 * count, 0, data);
+          void'(send_packet(next, data, stream));
+        end
+      end
+    end
+    begin
+      int start_round [8];
+      foreach (start_round[stream]) start_round[stream] = stream;
+      u_ingress.interleave(start_round);
+    end
+    reading = 1'b1;
+    fork
+      begin
+        drain();
+        reading = 1'b0;
+      end
+      begin
+        channel = 64;
+        while (reading) begin
+          register_read(REGISTER_INPUT_COUNT + 12'(4 * channel), value);
+          if (!board.is_step(1'b0, channel, value)) error($sformatf("INPUT_COUNT of channel %0d reads %0d, not a packet boundary", channel, value));
+          register_read(REGISTER_OUTPUT_COUNT + 12'(4 * channel), value);
+          if (!board.is_step(1'b1, channel, value)) error($sformatf("OUTPUT_COUNT of channel %0d reads %0d, not a packet boundary", channel, value));
+          channel = (channel == 79) ? 64 : channel + 1;
+        end
+      end
+    join
+    check_counters(0, 255);
+    register_read(REGISTER_STATUS, value);
+    if (value[15:8] != 8'd0 || value[24] || value[31:25] != 7'd0 || value[23:20] != 4'd0) begin
+      error($sformatf("STATUS %08x when idle", value));
+    end
+
+    // CONTROL.ENABLE stops the ingress
+    note("CONTROL.ENABLE stops the ingress");
+    register_write(REGISTER_CONTROL, 32'd0);
+    register_expect(REGISTER_CONTROL, 32'd0, "CONTROL");
+    enable_state = 0;
+    wait_cycles(8);
+    beats = u_ingress.accepted_beats;
+    send_new(64, 40, 0);
+    wait_cycles(200);
+    if (u_ingress.accepted_beats != beats) error("a beat was taken while CONTROL.ENABLE was 0");
+    enable_state = 1;
+    register_write(REGISTER_CONTROL, 32'd1);
+    enable_state = 2;
+    drain();
+  endtask
+
+  // the register reset alone, during moves, with an access right after
+  task automatic register_reset_during(bit load);
+    int bursts;
+    logic [31:0] value;
+    bit done;
+    bursts = load ? u_memory.read_bursts : u_memory.write_bursts;
+    while ((load ? u_memory.read_bursts : u_memory.write_bursts) == bursts) @(posedge bench_clk);
+    fork
+      u_registers.read(REGISTER_ID, value, done);
+      register_port_reset(REGISTER_RESET_CYCLES);
+    join
+    u_registers.read(REGISTER_CTX_BASE, value, done);
+    if (!done || value != context_base) error($sformatf("CTX_BASE after s_axil_aresetn reads %08x (%0d)", value, done));
+    register_expect(REGISTER_CONTROL, 32'd1, "CONTROL after s_axil_aresetn");
+  endtask
+
+  task automatic traffic_chain(int first, int second, int length);
+    send_new(first, length, 0);
+    send_new(first, length, 0);
+    u_ingress.push_hint(second, first);
+    send_new(second, length, 0);
+    send_new(second, length, 0);
+    u_ingress.push_hint(first, second);
+    send_new(first, length, 0);
+  endtask
+
+  task automatic test_resets();
+    int queued;
+    logic [31:0] value;
+    byte unsigned data [$];
+    bit done;
+
+    // rst_n alone in mid-traffic, then a hint and a beat in the first cycle after it
+    note("rst_n alone in mid-traffic, then a hint and a beat in the first cycle after it");
+    for (int channel = 20; channel < 26; channel++) begin
+      send_new(channel, 600, 0);
+      send_new(channel, 600, 0);
+    end
+    queued = u_ingress.beats.size();
+    while (u_ingress.beats.size() > queued / 2) @(posedge bench_clk);
+    assert_core_reset(period_ns * 0.37);
+    u_ingress.push_hint(31, 30);
+    send_new(30, 100, 0);
+    send_new(31, 100, 0);
+    release_core_reset(period_ns * 0.37);
+    register_expect(REGISTER_CONTROL, 32'd0, "CONTROL after rst_n");
+    register_expect(REGISTER_CTX_BASE, 32'd0, "CTX_BASE after rst_n");
+    register_expect(REGISTER_IRQ_ENABLE, 32'd0, "IRQ_ENABLE after rst_n");
+    register_expect(REGISTER_IRQ_STATUS, 32'd0, "IRQ_STATUS after rst_n");
+    register_expect(REGISTER_ERROR_INFO, 32'd0, "ERROR_INFO after rst_n");
+    wait_cycles(COUNTER_CLEAR_CYCLES + 8);
+    register_expect(REGISTER_INPUT_COUNT + 12'(4 * 20), 32'd0, "INPUT_COUNT of channel 20 after rst_n");
+    register_expect(REGISTER_OUTPUT_COUNT + 12'(4 * 21), 32'd0, "OUTPUT_COUNT of channel 21 after rst_n");
+    start_engine();
+    drain();
+    check_counters(20, 31);
+
+    // s_axil_aresetn alone during a write-back and during a load
+    note("s_axil_aresetn alone during a write-back and during a load");
+    traffic_chain(40, 41, 500);
+    register_reset_during(1'b0);
+    register_reset_during(1'b1);
+    drain();
+    check_counters(40, 41);
+
+    // s_axil_aresetn in each cycle of a register transfer
+    note("s_axil_aresetn in each cycle of a register transfer");
+    for (int offset = 0; offset < 10; offset++) begin
+      fork
+        begin
+          u_registers.write(REGISTER_CTX_BASE, 32'h0070_0000, 4'hF, done);
+        end
+        begin
+          wait_cycles(offset);
+          #(period_ns / 4.0);
+          s_axil_aresetn = 1'b0;
+          repeat (REGISTER_RESET_CYCLES) @(posedge s_axil_aclk);
+          #(period_ns / 2.0);
+          s_axil_aresetn = 1'b1;
+        end
+      join
+      u_registers.read(REGISTER_CTX_BASE, value, done);
+      if (!done || (value != context_base && value != 32'h0070_0000)) begin
+        error($sformatf("CTX_BASE reads %08x after s_axil_aresetn at offset %0d of a write", value, offset));
+      end
+      register_write(REGISTER_CTX_BASE, context_base);
+      fork
+        begin
+          u_registers.read(REGISTER_INPUT_COUNT + 12'(4 * 40), value, done);
+          if (done && value != board.input_total[40][31:0]) error($sformatf("INPUT_COUNT cut by s_axil_aresetn reads %0d", value));
+        end
+        begin
+          wait_cycles(offset);
+          #(period_ns / 4.0);
+          s_axil_aresetn = 1'b0;
+          repeat (REGISTER_RESET_CYCLES) @(posedge s_axil_aclk);
+          #(period_ns / 2.0);
+          s_axil_aresetn = 1'b1;
+        end
+      join
+      register_expect(REGISTER_INPUT_COUNT + 12'(4 * 40), board.input_total[40][31:0], "INPUT_COUNT after s_axil_aresetn");
+    end
+
+    // both resets together
+    note("both resets together");
+    send_new(42, 800, 0);
+    send_new(43, 800, 0);
+    wait_cycles(300);
+    @(posedge bench_clk);
+    #(period_ns / 2.0);
+    s_axil_aresetn = 1'b0;
+    wait_cycles(3);
+    assert_core_reset(period_ns * 0.6);
+    release_core_reset(period_ns * 0.6);
+    start_engine();
+    send_new(42, 300, 0);
+    send_new(43, 300, 0);
+    drain();
+    check_counters(42, 43);
+
+    // rst_n at each phase of the divided clock
+    note("rst_n at each phase of the divided clock");
+    for (int phase = 0; phase < 4; phase++) begin
+      send_new(44 + phase, 400, 0);
+      wait_cycles(100 + phase);
+      @(posedge s_axil_aclk);
+      #(period_ns * (0.1 + phase / 2.0));
+      rst_n = 1'b0;
+      forget_all();
+      release_core_reset(period_ns * 0.3);
+      start_engine();
+      send_new(44 + phase, 200, 0);
+      drain();
+    end
+
+    // rst_n in each cycle of a register transfer
+    note("rst_n in each cycle of a register transfer");
+    for (int transfer = 0; transfer < 16; transfer++) begin
+      fork
+        begin
+          if (transfer < 8) begin
+            u_registers.read(REGISTER_INPUT_COUNT + 12'(4 * 44), value, done);
+          end else begin
+            u_registers.write(REGISTER_CTX_BASE, 32'h0070_0000, 4'hF, done);
+          end
+        end
+        begin
+          wait_cycles(transfer % 8);
+          #(period_ns * 0.3);
+          rst_n = 1'b0;
+          forget_all();
+        end
+      join
+      release_core_reset(period_ns * 0.5);
+      register_expect(REGISTER_CTX_BASE, 32'd0, "CTX_BASE after rst_n in a register transfer");
+      start_engine();
+    end
+    send_new(44, 200, 0);
+    drain();
+    check_counters(40, 47);
+  endtask
+
+  // rst_n in each cycle of a context burst
+  task automatic test_reset_bursts();
+    int bursts;
+    int sweep;
+    sweep = 20;
+    void'($value$plusargs("sweep=%d", sweep));
+    u_memory.read_latency = 2;
+    for (int load = 0; load < 2; load++) begin
+      for (int offset = 0; offset < sweep; offset++) begin
+        int first;
+        first = 50 + 2 * (offset % 4);
+        traffic_chain(first, first + 1, 200);
+        bursts = load ? u_memory.read_bursts : u_memory.write_bursts;
+        while ((load ? u_memory.read_bursts : u_memory.write_bursts) == bursts) @(posedge bench_clk);
+        wait_cycles(offset);
+        assert_core_reset(period_ns * 0.45);
+        release_core_reset(period_ns * 0.45);
+        start_engine();
+      end
+    end
+    traffic_chain(60, 61, 300);
+    drain();
+    check_counters(50, 61);
+  endtask
+
+  // each test runs in a process of its own
+  bit go = 1'b0;
+  bit finished = 1'b0;
+
+  initial begin
+    wait (go);
+    if (test == "workload") begin
+      test_workload();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (go);
+    if (test == "incompressible") begin
+      test_incompressible();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (go);
+    if (test == "tagwrap") begin
+      test_tagwrap();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (go);
+    if (test == "directed") begin
+      test_directed();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (go);
+    if (test == "flow") begin
+      test_flow();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (go);
+    if (test == "errors") begin
+      test_errors();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (go);
+    if (test == "registers") begin
+      test_registers();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (go);
+    if (test == "resets") begin
+      test_resets();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (go);
+    if (test == "reset_bursts") begin
+      test_reset_bursts();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (go);
+    if (!(test inside {"workload", "incompressible", "tagwrap", "directed", "flow", "errors", "registers", "resets", "reset_bursts"})) begin
+      error($sformatf("unknown test %s", test));
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    int seed;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("cases=%s", case_folder));
+    void'($value$plusargs("max_packet=%d", max_packet));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h9E37_79B9 ^ 32'(seed);
+    board = new();
+    u_ingress.board = board;
+    u_egress.board = board;
+    foreach (encoders[channel]) encoders[channel] = new();
+    foreach (failed[channel]) failed[channel] = 1'b0;
+    case (test)
+      "workload": watchdog_cycles = 200000;
+      "tagwrap": watchdog_cycles = 400000;
+      default: watchdog_cycles = 150000;
+    endcase
+    $display("test %s, core_clk %0.3f ns", test, period_ns);
+
+    // power-up with both resets
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    s_axil_aresetn = 1'b0;
+    repeat (2) @(posedge bench_clk);
+    checks_on = 1'b1;
+    repeat (RESET_CYCLES) @(posedge bench_clk);
+    #(period_ns / 3.0);
+    rst_n = 1'b1;
+    aclk_checked = 1'b1;
+    start_engine();
+    $display("cycle %0d: engine enabled", cycle);
+
+    go = 1'b1;
+    wait (finished);
+
+    drain();
+    wait_cycles(50);
+    board.report_owed(cycle);
+    $display("FIGURE cycles %0d", cycle);
+    if (quiet_failures > 1) $display("ERROR: a port was active in reset in %0d checks, the first is shown above", quiet_failures);
+    $display("context port: %0d read and %0d write bursts, %0d errors injected", u_memory.read_bursts, u_memory.write_bursts, u_memory.injected);
+    $display("checked %0d packets; errors: scoreboard %0d, context port %0d, register port %0d, bench encoder %0d",
+             board.packets_checked, board.errors - model_errors, u_memory.errors, u_registers.errors, model_errors);
+    if (board.errors + u_memory.errors + u_registers.errors == 0 && board.packets_checked > 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
