@@ -1,0 +1,57 @@
+include = "signoff/langholm_cmp.limits.toml"
+design = "designs/langholm_cmp.json"
+patience = 3
+
+[files]
+synth = "build/flow/langholm_cmp/synth.v"
+def = "build/flow/langholm_cmp/final.def"
+gds = "build/flow/langholm_cmp/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "lzjh_partition"
+lef = "build/flow/lzjh_partition/abstract/lzjh_partition.lef"
+gds = "build/flow/lzjh_partition/final.gds"
+lib = { slow = "build/flow/lzjh_partition/abstract/lzjh_partition_slow.lib", fast = "build/flow/lzjh_partition/abstract/lzjh_partition_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/langholm_cmp/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/langholm_cmp/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awlen*", "m_axi_awsize*", "m_axi_awburst*", "m_axi_arlen*", "m_axi_arsize*", "m_axi_arburst*", "m_axi_wstrb*", "s_axil_bresp*", "s_axil_rresp*"]
+reason = "every context burst is 16 beats of 8 bytes, INCR, with all strobes, and every register access is OKAY"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset, asserted asynchronously and released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["s_axil_aresetn"]
+modes = ["func"]
+reason = "the register port reset, released through a two-flop synchronizer on axil_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "s_axil_aresetn"]
+modes = ["shift"]
+reason = "in shift mode each reset synchronizer passes its raw reset port, so a shift never resets a chain"
