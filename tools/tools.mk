@@ -1,0 +1,20 @@
+# tool commands; every other make file reaches the tools through these variables
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+TOOL_THREADS := 4
+
+# simulation, synthesis, layout, equivalence
+SIM := poppy
+SYNTH := gatesyn $(ROOT)/tools/synth.tcl
+PNR := laypnr
+PNR_EXE := $(shell command -v laypnr)
+EQCHECK := eqcheck
+
+# open tools
+OPENROAD := openroad
+ORFS = env OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+
+# a script in the layout tool, with the database tools
+PNR_SCRIPT = $(PNR) -exit -no_init -threads $(TOOL_THREADS)
+OPENROAD_SCRIPT = $(OPENROAD) -exit -no_init -no_splash -threads $(TOOL_THREADS)
