@@ -1,0 +1,132 @@
+# layout flow of both levels: synthesis, floorplan, placement, abstract
+#
+# Each stage writes its database under build/flow/LEVEL and is redone when the content of its
+# inputs changes: a stage depends on a file of checksums that is rewritten only when they differ.
+
+FLOW_BUILD := $(BUILD)/flow
+LEVELS := lzjh_partition langholm_cmp
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+SRAM_SLOW_LIBS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+STDCELL_SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+FLOW_SCRIPTS := $(wildcard flow/scripts/*.tcl)
+
+.PHONY: FORCE
+FORCE:
+
+.SECONDARY:
+
+# checksums of a stage's inputs; the file changes only when they do
+define checksums
+	@mkdir -p $(dir $@)
+	@md5sum $(filter-out FORCE,$^) $(2) | sed 's/ .*\// /' > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+endef
+
+# synthesis
+SYNTH_DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+SYNTH_RTL_lzjh_partition = $(PARTITION_RTL_FILES)
+SYNTH_RTL_langholm_cmp = $(RTL_FILES)
+SYNTH_BLACKBOXES_lzjh_partition :=
+SYNTH_BLACKBOXES_langholm_cmp := lzjh_partition
+
+$(FLOW_BUILD)/%/synth.sum: FORCE
+	$(call checksums,,$(SYNTH_RTL_$*) constraints/$*/func.sdc tools/synth.tcl)
+
+$(FLOW_BUILD)/%/synth.v: $(FLOW_BUILD)/%/synth.sum
+	SYNTH_TOP=$* SYNTH_NETLIST=$(abspath $@) SYNTH_SDC=$(ROOT)/constraints/$*/func.sdc \
+	SYNTH_RTL="$(SYNTH_RTL_$*)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$*)" \
+	SYNTH_LIBERTY="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" \
+	SYNTH_LEF="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(TOOL_THREADS) SYNTH_EFFORT=medium LANGHOLM_FLOW=1 \
+	$(SYNTH) > $(FLOW_BUILD)/$*/synth.log 2>&1
+
+.PHONY: synth $(addprefix synth-,$(LEVELS))
+synth: $(addprefix synth-,$(LEVELS))
+$(addprefix synth-,$(LEVELS)): synth-%: $(FLOW_BUILD)/%/synth.v
+
+# layout stages, run by the flow scripts of $(FLOW_HOME) with the hooks in flow/scripts
+SRAM_FAST_LIBS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+SRAM_TYP_LIBS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+FLOW_RESULTS = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+FLOW_ENV = ROOT=$(ROOT) FLOW_SCRIPTS=$(ROOT)/flow/scripts LANGHOLM_FLOW=1 \
+	SRAM_LEFS="$(SRAM_LEFS)" SRAM_SLOW_LIBS="$(SRAM_SLOW_LIBS)" SRAM_FAST_LIBS="$(SRAM_FAST_LIBS)" SRAM_TYP_LIBS="$(SRAM_TYP_LIBS)" \
+	PARTITION_VIEWS=$(abspath $(FLOW_BUILD))/lzjh_partition/abstract
+FLOW_STAGE = $(FLOW_ENV) $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(abspath $(FLOW_BUILD))/$(1)
+
+# the top is floorplanned around the partition's abstract
+FLOORPLAN_INPUTS_lzjh_partition :=
+FLOORPLAN_INPUTS_langholm_cmp := $(FLOW_BUILD)/lzjh_partition/abstract/lzjh_partition.lef \
+	$(FLOW_BUILD)/lzjh_partition/abstract/lzjh_partition_slow.lib \
+	$(FLOW_BUILD)/lzjh_partition/abstract/lzjh_partition_fast.lib \
+	flow/langholm_cmp/cipher_pin_order.txt
+
+.SECONDEXPANSION:
+$(FLOW_BUILD)/%/floorplan.sum: $(FLOW_BUILD)/%/synth.v $$(FLOORPLAN_INPUTS_$$*) FORCE
+	$(call checksums,,flow/$*/config.mk constraints/$*/func.sdc $(FLOW_SCRIPTS))
+
+$(FLOW_BUILD)/%/floorplan.odb: $(FLOW_BUILD)/%/floorplan.sum
+	mkdir -p $(call FLOW_RESULTS,$*)
+	rm -f $(call FLOW_RESULTS,$*)/[2-6]_*
+	cp $(FLOW_BUILD)/$*/synth.v $(call FLOW_RESULTS,$*)/1_2_yosys.v
+	cp constraints/$*/func.sdc $(call FLOW_RESULTS,$*)/1_2_yosys.sdc
+	$(call FLOW_STAGE,$*) do-1_synth do-floorplan > $(FLOW_BUILD)/$*/floorplan.log 2>&1
+	cp $(call FLOW_RESULTS,$*)/2_floorplan.odb $@
+
+$(FLOW_BUILD)/%/place.sum: $(FLOW_BUILD)/%/floorplan.odb FORCE
+	$(call checksums,,flow/$*/config.mk constraints/$*/func.sdc $(FLOW_SCRIPTS))
+
+$(FLOW_BUILD)/%/place.odb: $(FLOW_BUILD)/%/place.sum
+	$(call FLOW_STAGE,$*) do-place do-3_6_place_repair_timing > $(FLOW_BUILD)/$*/place.log 2>&1
+	cp $(call FLOW_RESULTS,$*)/3_6_place_repair_timing.odb $@
+	cp $(call FLOW_RESULTS,$*)/3_place.sdc $(FLOW_BUILD)/$*/place.sdc
+
+# placed DEF, timing at the slow corner and utilization
+$(FLOW_BUILD)/%/place.def: $(FLOW_BUILD)/%/place.odb
+	$(FLOW_ENV) PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$* STAGE_DB=$(abspath $<) STAGE_SDC=$(ROOT)/constraints/$*/func.sdc \
+	REPORT=$(abspath $(FLOW_BUILD))/$*/place_timing.rpt DEF_OUT=$(abspath $@) \
+	LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS) $(ABSTRACT_LEFS_$*)" \
+	LIBS="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS) $(ABSTRACT_LIBS_$*)" \
+	$(PNR_SCRIPT) flow/scripts/report_placed.tcl > $(FLOW_BUILD)/$*/place_report.log 2>&1
+
+ABSTRACT_LEFS_langholm_cmp := $(FLOW_BUILD)/lzjh_partition/abstract/lzjh_partition.lef
+ABSTRACT_LIBS_langholm_cmp := $(FLOW_BUILD)/lzjh_partition/abstract/lzjh_partition_slow.lib
+
+# partition abstract: LEF with TopMetal1 open between the straps, and a timing view per corner
+ABSTRACT := $(FLOW_BUILD)/lzjh_partition/abstract
+$(ABSTRACT)/lzjh_partition.lef $(ABSTRACT)/lzjh_partition_slow.lib $(ABSTRACT)/lzjh_partition_typ.lib $(ABSTRACT)/lzjh_partition_fast.lib &: $(FLOW_BUILD)/lzjh_partition/place.odb
+	mkdir -p $(ABSTRACT)
+	for corner in slow typ fast; do \
+	  $(FLOW_ENV) CORNER=$$corner STAGE_DB=$(abspath $<) STAGE_SDC=$(ROOT)/constraints/lzjh_partition/func.sdc \
+	  VIEWS=$(abspath $(ABSTRACT)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_SCRIPT) flow/scripts/abstract.tcl > $(ABSTRACT)/$$corner.log 2>&1 || exit 1; \
+	done
+
+# cipher-side pin order, generated
+flow/langholm_cmp/cipher_pin_order.txt: flow/scripts/cipher_pin_order.tcl flow/langholm_cmp/config.mk
+	tclsh $< flow/langholm_cmp/config.mk > $@
+
+.PHONY: floorplan place abstract $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS))
+floorplan: $(addprefix floorplan-,$(LEVELS))
+place: $(addprefix place-,$(LEVELS))
+abstract: $(ABSTRACT)/lzjh_partition.lef
+$(addprefix floorplan-,$(LEVELS)): floorplan-%: $(FLOW_BUILD)/%/floorplan.odb
+$(addprefix place-,$(LEVELS)): place-%: $(FLOW_BUILD)/%/place.def
+
+PLACED_DEF_lzjh_partition := $(FLOW_BUILD)/lzjh_partition/place.def
+PLACED_DEF_langholm_cmp := $(FLOW_BUILD)/langholm_cmp/place.def
+
+# floorplan and scan targets held against the placed levels
+CHECK_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+CHECK_LEFS_lzjh_partition :=
+CHECK_LEFS_langholm_cmp := $(ABSTRACT)/lzjh_partition.lef
+
+.PHONY: check-floorplan $(addprefix check-floorplan-,$(LEVELS))
+check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
+$(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%: $(FLOW_BUILD)/%/place.def
+	LEVEL=$* DEF=$(abspath $<) CONFIG=flow/$*/config.mk LEFS="$(CHECK_LEFS) $(CHECK_LEFS_$*)" \
+	$(PNR_SCRIPT) scripts/check_floorplan.tcl

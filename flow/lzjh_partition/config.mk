@@ -1,0 +1,37 @@
+# lzjh_partition: hardened once, placed four times
+
+export DESIGN_NAME = lzjh_partition
+export DESIGN_NICKNAME = lzjh_partition
+export PLATFORM = ihp-sg13g2
+export SDC_FILE = $(ROOT)/constraints/lzjh_partition/func.sdc
+
+# kit views
+export ADDITIONAL_LEFS = $(SRAM_LEFS)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_FAST_LIBS)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# floorplan
+# The outline is 669 x 1.92 um by 598 x 1.68 um, derived in the specification's floorplan section.
+# The rows keep two sites from the east and west edges and four tracks from the south and north
+# edges, so that no rail reaches the outline.
+export DIE_AREA = 0 0 1284.48 1004.64
+export CORE_AREA = 0.96 1.68 1283.52 1002.96
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/partition_pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/partition_floorplan.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/partition_pdn.tcl
+export MACRO_PLACE_HALO = 5 5
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# placement
+export PLACE_DENSITY = 0.58
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export TNS_END_PERCENT = 100
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl

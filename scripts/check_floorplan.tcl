@@ -1,0 +1,243 @@
+# Holds a placed level to its floorplan and scan targets. Reads the placed DEF with the LEFs, and
+# the level's flow settings; prints one line per finding and FAIL or PASS at the end.
+# Environment: LEVEL, DEF, LEFS, CONFIG (the level's config.mk).
+set level $::env(LEVEL)
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set side_x [expr {[$die dx] / double($dbu)}]
+set side_y [expr {[$die dy] / double($dbu)}]
+set failures 0
+
+proc fail {text} {
+  global failures
+  incr failures
+  puts "FAIL $text"
+}
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+set file [open $::env(CONFIG)]
+set config [read $file]
+close $file
+proc setting {name} {
+  global config
+  if {![regexp "(?n)^export $name\\s*=\\s*(.*)\$" $config -> value]} {
+    return ""
+  }
+  return [string trim $value]
+}
+
+# routing layers
+set top_layer [dict get {lzjh_partition Metal5 langholm_cmp TopMetal1} $level]
+if {[setting MIN_ROUTING_LAYER] ne "Metal2" || [setting MAX_ROUTING_LAYER] ne $top_layer} {
+  fail "routing layers [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER], expected Metal2 to $top_layer"
+}
+
+# reserved tracks: no Metal4 or Metal5 track on a multiple of four pitches from the origin
+foreach {layer_name pitch} {Metal4 0.48 Metal5 0.42} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  if {$grid eq "NULL"} {
+    fail "no $layer_name tracks"
+    continue
+  }
+  set step [expr {round(4 * $pitch * $dbu)}]
+  set tracks [expr {$layer_name eq "Metal4" ? [$grid getGridX] : [$grid getGridY]}]
+  set reserved [llength [lmap track $tracks { expr {$track % $step == 0 ? $track : [continue]} }]]
+  if {$reserved} {
+    fail "$reserved $layer_name tracks lie on reserved positions"
+  }
+}
+
+# outline on the four-track grid
+foreach {value unit} [list [$die dx] 1.92 [$die dy] 1.68] {
+  if {$value % round($unit * $dbu)} {
+    fail "outline [um $value] um is no multiple of $unit um"
+  }
+}
+
+# macros: orientation and place
+set macro_area 0
+set region_area [expr {double([$die dx]) * [$die dy]}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "BLOCK"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set macro_area [expr {$macro_area + double([$box dx]) * [$box dy]}]
+  set name [$inst getName]
+  set orientation [$inst getOrient]
+  if {[$master getName] eq "lzjh_partition"} {
+    set expected [dict get {u_partition0 MX u_partition1 MX u_partition2 R0 u_partition3 MY} $name]
+    if {$orientation ne $expected} {
+      fail "$name is placed $orientation, expected $expected"
+    }
+    if {[$box xMin] % round(1.92 * $dbu) || [$box yMin] % round(1.68 * $dbu)} {
+      fail "$name at ([um [$box xMin]], [um [$box yMin]]) is off the four-track grid"
+    }
+    set region_area [expr {$region_area - double([$box dx]) * [$box dy]}]
+    set macro_area [expr {$macro_area - double([$box dx]) * [$box dy]}]
+  } elseif {$level eq "lzjh_partition" && $orientation ne "MX"} {
+    fail "$name is placed $orientation; its pins must face north to the lanes (MX)"
+  }
+  if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
+    fail "$name is not fixed"
+  }
+}
+
+# cipher keep-out
+if {$level eq "langholm_cmp"} {
+  set half [expr {[$die dx] / 2}]
+  set region_area [expr {$region_area - double($half) * $half}]
+  set blocked 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] <= $half && [$box yMin] <= $half && [$box xMax] >= [$die xMax] && [$box yMax] >= [$die yMax] && ![$blockage isSoft]} {
+      set blocked 1
+    }
+  }
+  if {!$blocked} {
+    fail "no hard placement blockage over the cipher quarter"
+  }
+  foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+    set found 0
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[[$box getTechLayer] getName] eq $layer_name && [$box xMin] <= $half && [$box yMin] <= $half && [$box xMax] >= [$die xMax] && [$box yMax] >= [$die yMax]} {
+        set found 1
+      }
+    }
+    if {!$found} {
+      fail "no $layer_name routing blockage over the cipher quarter"
+    }
+  }
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] > $half && [$box yMax] > $half} {
+      fail "[$inst getName] lies in the cipher quarter"
+    }
+  }
+}
+
+# utilization over the level's own region, standard cells and its SRAMs, without fill
+set cell_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} {
+    continue
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $region_area}]
+puts [format "utilization %.1f%% over %.0f um2" $utilization [expr {$region_area / $dbu / $dbu}]]
+if {$utilization > 66.0 || $utilization < 58.0} {
+  fail [format "utilization %.1f%% is off the target of 62%% by more than four points" $utilization]
+}
+
+# pin sides
+proc pin_box {bterm} {
+  foreach bpin [$bterm getBPins] {
+    return [$bpin getBBox]
+  }
+  return ""
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set name [$bterm getName]
+  set box [pin_box $bterm]
+  if {$box eq ""} {
+    fail "$name is not placed"
+    continue
+  }
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {$level eq "lzjh_partition"} {
+    set north [expr {$y > $side_y - 1.0 && $x > $side_x - 300.0}]
+    set east [expr {$x > $side_x - 1.0 && $y > $side_y - 300.0}]
+    if {!$north && !$east} {
+      fail "$name at ($x, $y) is outside the northeast pin corner"
+    }
+    continue
+  }
+  set partition [[ord::get_db] findMaster lzjh_partition]
+  set p [um [$partition getWidth]]
+  set q [um [$partition getHeight]]
+  set half [expr {$side_x / 2.0}]
+  set channel_west [expr {$side_x - $p - 28.8}]
+  switch -glob $name {
+    in_* { set ok [expr {$x < 1.0 && $y < $q + ($side_y - 3.0 * $q) / 2.0}] }
+    out_* { set ok [expr {($x > $half - 1.1 && $x < $half && $y >= $half) || ($y > $half - 1.1 && $y < $half && $x >= $half)}] }
+    m_axi_* - s_axil_* { set ok [expr {$y < 1.0 && $x >= $p}] }
+    default { set ok [expr {$y < 1.0 && $x > $channel_west && $x < $channel_west + 28.8}] }
+  }
+  if {!$ok} {
+    fail "$name at ($x, $y) is off its edge"
+  }
+}
+
+# scan chains: every scan flop is stitched and enabled by scan_en
+#
+# Nets count as one through the buffers and pairs of inverters that placement puts on them.
+proc buffered {net} {
+  set found [list $net 0]
+  set nets [list $net]
+  for {set index 0} {$index < [llength $found]} {incr index 2} {
+    lassign [lrange $found $index $index+1] current inverted
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} $master -> kind]} {
+        continue
+      }
+      set output [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+      if {$output ne "NULL" && $output ni $nets} {
+        lappend nets $output
+        lappend found $output [expr {$kind eq "inv" ? !$inverted : $inverted}]
+      }
+    }
+  }
+  return [lmap {net inverted} $found { expr {$inverted ? [continue] : $net} }]
+}
+set enables [buffered [[$block findBTerm scan_en] getNet]]
+set starts {}
+set inputs 0
+foreach bterm [$block getBTerms] {
+  if {[string match scan_in* [$bterm getName]]} {
+    incr inputs
+    lappend starts {*}[buffered [$bterm getNet]]
+  }
+}
+set flops 0
+set heads 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
+    continue
+  }
+  incr flops
+  if {[[$inst findITerm SCE] getNet] ni $enables} {
+    fail "[$inst getName] has SCE off scan_en"
+  }
+  set input [[$inst findITerm SCD] getNet]
+  if {$input eq "NULL"} {
+    fail "[$inst getName] is on no chain"
+  } elseif {$input in $starts} {
+    incr heads
+  }
+}
+puts "scan flops $flops, chains $heads of $inputs"
+if {$heads != $inputs} {
+  fail "$heads chains start at the $inputs scan inputs"
+}
+
+puts [expr {$failures ? "FAIL $level: $failures findings" : "PASS $level"}]
+exit [expr {$failures ? 1 : 0}]
