@@ -78,3 +78,32 @@ B6    minor     South-edge wires use most TopMetal1 tracks   Partition TopMetal1
 B7    minor     The SRAM read path leaves 0.6 ns.            6.0 ns budget; output registers beside the  placed and routed timing            open
                                                              SRAM.
 ====  ========  ===========================================  ==========================================  ==================================  ===========
+
+Changes after the review
+------------------------
+
+The implementation changed the plan in the places below. Each change was
+worked through against the same cases as the findings above.
+
+=====  ===============================================  ==============================================  =======================================
+ID     case                                             change                                          test or run
+=====  ===============================================  ==============================================  =======================================
+C1     Metal1 rails and Metal5 straps are both          Metal4 straps between the rails and the Metal5  floorplan check; partition global route
+       horizontal and never cross; a via stack from a   straps, centred between reserved tracks
+       rail to TopMetal1 lands on reserved Metal5
+       tracks.
+C2     351 context and AXI4-Lite pins do not fit on     The pins spread along the whole south arm from  floorplan check; top global route
+       TopMetal1 between x = p and S once the           the west edge of ``u_partition2``
+       partitions' straps are avoided.
+C3     The inner band cannot take the four top SRAMs    The input counter stands in the southwest       first placement of the top
+       at 62%.                                          block, the egress buffer and output counter
+                                                        under the cipher keep-out
+C4     Twice 6.667 ns is 13.334 ns, over the divided    core_clk is constrained at 6.666 ns             sign-off ``sdc``
+       clock's 13.333 ns limit.
+C5     A beat that waits for its lane blocks the port,  One waiting beat stands beside the port and     bench run ``directed``; protocol model
+       and two such cases deadlock (an unannounced      later beats of other lanes pass it
+       beat ahead of a successor's first beat).
+C6     The egress needs a packet's channel before its   The ingress gives the egress each packet's      bench run ``workload``
+       first output, which for a long packet comes      channel at its first data beat
+       before the last ingress beat.
+=====  ===============================================  ==============================================  =======================================

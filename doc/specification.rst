@@ -390,3 +390,163 @@ raw reset port, so a shift never resets a chain.
 Modes are ``func`` (``test_mode`` and ``scan_en`` held at 0) and ``shift``
 (both held at 1, core_clk at 40 ns). Clock gates are ``sg13g2_slgcp_1``
 behind a wrapper, with ``test_mode`` on the test enable.
+
+Sizing
+------
+
+The first synthesis of each level, with both lanes per partition, gave:
+
+==============================  ============  =========  =================
+level                           cells         registers  estimate
+==============================  ============  =========  =================
+``lzjh_partition``              25,106        2,604      24,000
+``langholm_cmp`` (own logic)    44,601        8,393      24,000
+==============================  ============  =========  =================
+
+``LANES_PER_PARTITION`` is therefore 2, whose partition count lies nearest
+the estimate; one lane would remove about 9,400 cells (the lane's own
+synthesis) and leave the partition near 15,700. The top's own logic is
+nearly twice the estimate. Most of it is the egress unit (per-lane word and
+beat queues, about 11,800 cells) and the scheduler's 256-bit vectors.
+
+Floorplan
+---------
+
+The die is the square of side S with the origin at its southwest corner,
+and the cipher engine takes its northeast quarter. The partitions stand on
+the west arm (``u_partition0`` MX at the far end, ``u_partition1`` MX near
+the corner) and on the south arm (``u_partition2`` R0 near the corner,
+``u_partition3`` MY at the far end), so that every partition's pin corner
+faces the inner band. No partition is turned by 90 degrees, because the
+vertical and horizontal track pitches differ (0.48 um and 0.42 um).
+
+Outline
+~~~~~~~
+
+The partition area P holds its synthesized cells and SRAMs, with the scan
+flops swapped in, at 62% utilization. The top region T holds the top's own
+cells and four SRAMs at 62%. The L has three quarters of the square:
+
+.. math::
+
+   \tfrac{3}{4} S^2 = T + 4P, \qquad S = 3q + 2c, \qquad p = P / q
+
+=====================================  ==================
+quantity                               value
+=====================================  ==================
+partition cells and SRAMs (synthesis)  762,256 um2
+scan flops (2,604 at 14.5 um2)         37,797 um2
+P                                      1,290,406 um2
+top cells and SRAMs (synthesis)        1,030,436 um2
+scan flops (8,393 at 14.5 um2)         121,826 um2
+T                                      1,858,487 um2
+S                                      3064.32 um (228 x 13.44 um)
+c                                      25.2 um in y, 28.8 um in x
+q                                      1004.64 um (598 x 1.68 um)
+p                                      1284.48 um (669 x 1.92 um)
+inner strip S/2 - p                    247.68 um
+southwest block S - 2p - c             466.56 um
+=====================================  ==================
+
+S is rounded up to a multiple of 13.44 um, which is a whole number of
+four-track steps in both directions (1.92 um in x and 1.68 um in y), so the
+reserved-track pattern lies at the same place in every partition however
+it is mirrored.
+
+Partition
+~~~~~~~~~
+
+The three SRAM rows (a 256x64 and a 256x32 side by side) are stacked along
+the partition's south edge, 211.68 um apart, which leaves gaps of 93 um for
+the SRAM output registers, with exits at both ends. The SRAM pins face
+north, towards the lane logic. The interface pins are grouped at the
+northeast corner: the ``ing_``, ``egr_`` and ``ctl_`` links on the east edge
+on Metal3, and the ``ctx_`` links, clock, reset and scan on the north edge
+on Metal2, all within 300 um of the corner. The partition routes signals on
+Metal1 to Metal5 only.
+
+Top
+~~~
+
+Ingress pins are on the west edge of the southwest block. Egress pins are on
+the inner edges of the cipher keep-out in the cipher pin order, which
+``flow/scripts/cipher_pin_order.tcl`` writes to
+``flow/langholm_cmp/cipher_pin_order.txt``: handshake, last, keep and
+channel up the cipher's west edge on Metal3, and data along its south edge
+on Metal2 with byte 0 nearest the inner corner. The context and AXI4-Lite
+pins (351 in all) are spread along the south edge from the west edge of
+``u_partition2``, because they do not fit between x = p and S on TopMetal1
+once the partitions' straps are avoided. Clock, reset, scan and test pins
+enter the south edge at the channel between ``u_partition2`` and
+``u_partition3``.
+
+The descriptor table sits at the east end of the inner band, the egress
+buffer and the output counter under the cipher keep-out, pins facing
+south, and the input counter in the southwest block, because the inner band
+cannot take all four SRAMs at 62%.
+
+Reserved tracks and power
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every fourth Metal5 track across the L and every fourth Metal4 track outside
+the SRAMs is left out of the routing grid, counted from the top's origin.
+Metal1 rails and Metal5 straps are both horizontal, so the partition's grid
+is Metal1 rails, Metal4 straps, Metal5 straps and TopMetal1 straps. The
+Metal4 and Metal5 straps are 0.96 um wide, centred between two reserved
+tracks, a pair every 40.32 um (about 7% of each layer's tracks). The
+TopMetal1 straps are 3.2 um wide, a pair every 160.32 um (about 11% of its
+tracks), mirror-symmetric, and the partition's supply pins are on them. The
+top's grid is TopMetal1 and Metal5 in the top region. The static IR-drop
+limit of 3% is shared 1.5% to the top and 1.5% to the partition.
+
+Budgets
+-------
+
+=============================================  ============================================
+item                                           figure
+=============================================  ============================================
+setup at the slow corner, 5% OCV, 200 ps       6.667 ns (6.666 ns at the top, so that the
+uncertainty                                    divided clock stays within 13.333 ns)
+SRAM read to register                          5.15 to 5.46 ns, 5.41 to 5.73 ns with the
+                                               late derate, plus setup and uncertainty:
+                                               within 6.0 ns only with the register beside
+                                               the SRAM and a load of one pin
+partition link                                 3.333 ns on each side of a registered link
+hold at the fast corner, 50 ps uncertainty     0 ns slack
+=============================================  ============================================
+
+The lane's trie loop drives the SRAM address from the registered row
+through the key compare, the next key and the hash in the same cycle, so
+the SRAM input registers of the architecture are the lane's own loop
+registers. The SRAM output registers sit beside the SRAMs.
+
+Throughput
+~~~~~~~~~~
+
+Trie search runs at one byte every two cycles, so eight lanes give exactly
+4.0 bytes a cycle; the margin comes from match extension at up to four
+bytes a cycle. In the lane's unit bench (64-byte packets, boundary overhead
+included) text took 2.03 cycles a byte, incompressible data 2.09 and long
+repeats 0.81. On short text packets extensions are rare, so the eight
+lanes stay near 3.9 bytes a cycle there; the workload figure of the
+top-level bench decides the goal.
+
+Latency
+~~~~~~~
+
+=============================================  ======
+step                                           cycles
+=============================================  ======
+ingress port register and lookup               3
+ingress serializer and link registers          3
+partition input register to the lookahead      1
+trie search of the last beat (8 bytes)         16
+last token, FLUSH and the packer word          2
+egress arbiter and link registers              2
+egress assembly and port register              3
+total                                          30
+=============================================  ======
+
+The lane's unit bench measured 17 cycles from the last ingress transfer of
+an 8-byte packet to its last output word on an idle lane, and the egress
+unit's bench 2 to 4 cycles from its link register to the port.

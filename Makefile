@@ -1,0 +1,57 @@
+# Langholm-CMP build: every result is rebuilt from committed files into build/
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+
+ROOT := $(abspath .)
+BUILD := build
+PYTHON ?= python3
+
+RTL_FILES := $(shell $(PYTHON) scripts/rtl_files.py designs/langholm_cmp.json)
+PARTITION_RTL_FILES := $(shell $(PYTHON) scripts/rtl_files.py designs/lzjh_partition.json)
+UNIT_TESTS := lane partition top egress registers
+
+.PHONY: all
+all: lint model-test unit-test bench
+
+include tools/tools.mk
+include model/model.mk
+include model/murphi/murphi.mk
+include tb/bench.mk
+include flow/flow.mk
+
+# lint
+LINT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+.PHONY: lint
+lint:
+	mkdir -p $(BUILD)/lint
+	verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
+	  -DFUNCTIONAL --top-module langholm_cmp $(LINT_CELLS) $(RTL_FILES) > $(BUILD)/lint/langholm_cmp.log 2>&1
+	! grep -E '^%Error' $(BUILD)/lint/langholm_cmp.log
+
+# unit benches
+.PHONY: unit-test
+unit-test:
+	for unit in $(UNIT_TESTS); do $(MAKE) --no-print-directory -f tests/unit/$$unit/$$unit.mk $$unit-test || exit 1; done
+
+# sign-off: functional checks in CI, early checks on the placed levels, the whole run outside CI
+.PHONY: signoff-function signoff-early signoff
+signoff-function:
+	signoff run signoff/langholm_cmp.toml --only lock,design,bench
+
+signoff-early: $(PLACED_DEF_lzjh_partition) $(PLACED_DEF_langholm_cmp)
+	signoff run signoff/lzjh_partition.toml --early $(PLACED_DEF_lzjh_partition)
+	signoff run signoff/langholm_cmp.toml --early $(PLACED_DEF_langholm_cmp)
+
+signoff:
+	signoff run signoff/lzjh_partition.toml
+	signoff run signoff/langholm_cmp.toml
+
+.PHONY: ci
+ci: lint model-test signoff-function place signoff-early check-floorplan
