@@ -108,6 +108,7 @@ module cmp_context_mover
   logic [4:0]                         aw_count;
   logic [4:0]                         w_burst_count;
   logic [4:0]                         b_count;
+  logic                               b_push;
   logic [PARTITIONS-1:0]              shadow_done_input;
 
   // error reports
@@ -120,7 +121,6 @@ module cmp_context_mover
   assign m_axi_awsize = 3'd3;
   assign m_axi_awburst = 2'b01;
   assign m_axi_wstrb = 8'hFF;
-  assign m_axi_bready = 1'b1;
   assign m_axi_arlen = 8'(BURST_BEATS - 1);
   assign m_axi_arsize = 3'd3;
   assign m_axi_arburst = 2'b01;
@@ -180,7 +180,7 @@ module cmp_context_mover
       end
       if (start) begin
         write_error <= 1'b0;
-      end else if (m_axi_bvalid && m_axi_bresp[1]) begin
+      end else if (b_push && m_axi_bresp[1]) begin
         write_error <= 1'b1;
       end
       done_valid <= finish;
@@ -314,6 +314,17 @@ module cmp_context_mover
     end
   end
 
+  // write responses, always taken out of reset
+  assign b_push = m_axi_bvalid && m_axi_bready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axi_bready <= 1'b0;
+    end else begin
+      m_axi_bready <= 1'b1;
+    end
+  end
+
   // write addresses, one burst ahead of the data at most
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -338,7 +349,7 @@ module cmp_context_mover
         if (m_axi_wvalid && m_axi_wready && m_axi_wlast) begin
           w_burst_count <= w_burst_count + 5'd1;
         end
-        if (m_axi_bvalid) begin
+        if (b_push) begin
           b_count <= b_count + 5'd1;
         end
       end
@@ -373,7 +384,7 @@ module cmp_context_mover
         read_report <= 1'b1;
         read_response <= m_axi_rresp;
       end
-      if (m_axi_bvalid && m_axi_bresp[1] && !write_error) begin
+      if (b_push && m_axi_bresp[1] && !write_error) begin
         write_report <= 1'b1;
         write_response <= m_axi_bresp;
       end
@@ -390,7 +401,7 @@ module cmp_context_mover
   mover_unload_overflow : assert property (@(posedge clk) disable iff (!rst_n) w_push |-> (w_count != ($clog2(UNLOAD_DEPTH)+1)'(UNLOAD_DEPTH)) || w_pop);
   mover_read_overflow : assert property (@(posedge clk) disable iff (!rst_n) r_push |-> (r_count != 2'd2));
   mover_unexpected_read : assert property (@(posedge clk) disable iff (!rst_n) m_axi_rvalid && m_axi_rready |-> active && loading);
-  mover_unexpected_response : assert property (@(posedge clk) disable iff (!rst_n) m_axi_bvalid |-> active && unloading && (b_count != w_burst_count));
+  mover_unexpected_response : assert property (@(posedge clk) disable iff (!rst_n) b_push |-> active && unloading && (b_count != w_burst_count));
 `endif
 
 endmodule

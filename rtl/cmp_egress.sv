@@ -111,6 +111,8 @@ module cmp_egress
   // port
   logic [LANES-1:0] candidate;
   logic             candidate_last [LANES];
+  logic [3:0]       candidate_bytes [LANES];
+  logic [31:0]      candidate_sum [LANES];
   logic             count_free;
   logic             load;
   logic             grant;
@@ -303,7 +305,6 @@ module cmp_egress
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      queue_occupancy[lane] = queue_write[lane] - queue_read[lane];
       writable[lane] = beat_complete[lane] && queue_occupancy[lane] != 6'(QUEUE_DEPTH);
       readable[lane] = queue_occupancy[lane] != 6'd0;
     end
@@ -339,6 +340,7 @@ module cmp_egress
         queue_write[lane] <= 6'd0;
         queue_read[lane] <= 6'd0;
         queued[lane] <= 6'd0;
+        queue_occupancy[lane] <= 6'd0;
       end
     end else begin
       if (buffer_write) begin
@@ -355,6 +357,7 @@ module cmp_egress
           queue_read[lane] <= queue_read[lane] + 6'd1;
         end
         queued[lane] <= queued[lane] + 6'(buffer_write && write_lane == 3'(lane)) - 6'(staging_pop && staging_lane[staging_read] == 3'(lane));
+        queue_occupancy[lane] <= queue_occupancy[lane] + 6'(buffer_write && write_lane == 3'(lane)) - 6'(buffer_read && read_lane == 3'(lane));
       end
     end
   end
@@ -429,6 +432,14 @@ module cmp_egress
     end
   end
 
+  // byte sums ahead of the grant, to keep the adder off the arbitration path
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      candidate_bytes[lane] = candidate_last[lane] ? {1'b0, packet_end_bytes[lane][packet_read[lane][1:0]]} + 4'd1 : 4'd8;
+      candidate_sum[lane] = output_bytes[lane] + 32'(candidate_bytes[lane]);
+    end
+  end
+
   always_comb begin
     grant = 1'b0;
     grant_lane = grant_pointer;
@@ -440,12 +451,12 @@ module cmp_egress
     end
     grant_staged = queued[grant_lane] != 6'd0;
     grant_last = candidate_last[grant_lane];
-    grant_bytes = grant_last ? {1'b0, packet_end_bytes[grant_lane][packet_read[grant_lane][1:0]]} + 4'd1 : 4'd8;
+    grant_bytes = candidate_bytes[grant_lane];
     grant_data = grant_staged ? staging_data[staging_read] : beat_data[grant_lane];
     for (int index = 0; index < 8; index++) begin
       grant_keep[index] = 4'(index) < grant_bytes;
     end
-    grant_sum = output_bytes[grant_lane] + 32'(grant_bytes);
+    grant_sum = candidate_sum[grant_lane];
   end
 
   assign load = !out_valid || out_ready;

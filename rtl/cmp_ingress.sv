@@ -91,10 +91,12 @@ module cmp_ingress
   logic                       head_failed;
   logic                       head_bound;
   logic                       head_startable;
-  logic                       head_unknown;
   logic [LANE_INDEX_BITS-1:0] head_lane;
 
-  logic end_free;
+  logic packet_free;
+  logic count_free;
+  logic pending_first;
+  logic head_first;
   logic pending_can_push;
   logic pending_push;
   logic pending_drop;
@@ -113,6 +115,7 @@ module cmp_ingress
   logic [3:0]                 push_bytes;
   logic [7:0]                 push_channel;
   logic                       push_last;
+  logic                       push_first;
   logic                       push_start;
 
   // lane buffers
@@ -221,25 +224,28 @@ module cmp_ingress
     .failed(head_failed),
     .bound(head_bound),
     .startable(head_startable),
-    .unknown(head_unknown),
+    .unknown(),
     .lane(head_lane)
   );
 
   // decisions
-  assign end_free = (!packet_valid || packet_ready) && (!count_valid || count_ready);
+  assign packet_free = !packet_valid || packet_ready;
+  assign count_free = !count_valid || count_ready;
+  assign pending_first = !lane_in_packet[pending_lane];
+  assign head_first = !lane_in_packet[head_lane];
 
-  assign pending_can_push = pending_valid && !pending_failed && (pending_bound || pending_startable) && lane_space[pending_lane] && (!pending_last || end_free);
+  assign pending_can_push = pending_valid && !pending_failed && (pending_bound || pending_startable) && lane_space[pending_lane] && (!pending_first || packet_free) && (!pending_last || count_free);
   assign pending_push = pending_can_push && (pending_bound || start_ready);
   assign pending_drop = pending_valid && pending_failed;
-  assign pending_request = pending_valid && !pending_failed && pending_unknown;
+  assign pending_request = pending_valid && !pending_failed && !pending_bound && !pending_startable;
 
   // a head beat never passes a waiting beat of its own channel or lane
   assign head_blocked = pending_valid && ((pending_channel == head_channel) || (!pending_unknown && (pending_lane == head_lane)));
-  assign head_can_push = head_is_data && !head_blocked && !pending_can_push && !head_failed && (head_bound || head_startable) && lane_space[head_lane] && (!head_last || end_free);
+  assign head_can_push = head_is_data && !head_blocked && !pending_can_push && !head_failed && (head_bound || head_startable) && lane_space[head_lane] && (!head_first || packet_free) && (!head_last || count_free);
   assign head_push = head_can_push && (head_bound || start_ready);
   assign head_drop = head_is_data && !head_blocked && head_failed;
   assign head_park = head_is_data && !pending_valid && !head_failed && !head_can_push;
-  assign head_request = head_is_data && !head_failed && head_unknown;
+  assign head_request = head_is_data && !head_failed && !head_bound && !head_startable;
 
   assign port_pop = (hint_valid && hint_ready) || head_push || head_drop || head_park;
 
@@ -275,6 +281,7 @@ module cmp_ingress
   assign push_bytes = pending_can_push ? pending_bytes : head_bytes;
   assign push_channel = pending_can_push ? pending_channel : head_channel;
   assign push_last = pending_can_push ? pending_last : head_last;
+  assign push_first = pending_can_push ? pending_first : head_first;
   assign push_start = pending_can_push ? !pending_bound : !head_bound;
 
   always_comb begin
@@ -324,11 +331,13 @@ module cmp_ingress
     end
   end
 
-  // packet ends
+  // packet starts to the egress, packet ends to the byte counters
   always_ff @(posedge clk) begin
-    if (push_valid && push_last) begin
+    if (push_valid && push_first) begin
       packet_lane <= push_lane;
       packet_channel <= push_channel;
+    end
+    if (push_valid && push_last) begin
       count_channel <= push_channel;
       count_bytes <= packet_sum[push_lane];
     end
@@ -339,7 +348,7 @@ module cmp_ingress
       packet_valid <= 1'b0;
       count_valid <= 1'b0;
     end else begin
-      if (push_valid && push_last) begin
+      if (push_valid && push_first) begin
         packet_valid <= 1'b1;
       end else if (packet_ready) begin
         packet_valid <= 1'b0;

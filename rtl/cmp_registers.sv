@@ -57,6 +57,7 @@ module cmp_registers (
 
   logic        port_rst_n;
   logic        running;
+  logic        port_open;
 
   logic        write_address_held;
   logic [9:0]  write_address;
@@ -65,9 +66,11 @@ module cmp_registers (
   logic [3:0]  write_strobe;
   logic        write_fire;
   logic        write_block;
+  logic        write_response;
 
   logic        read_fire;
   logic        read_waiting;
+  logic        read_response;
   logic [31:0] read_value;
 
   logic        irq_enable;
@@ -103,16 +106,22 @@ module cmp_registers (
     end
   end
 
+  // The port registers run on axil_clk, which stops in reset, and a reset
+  // that is low from power-up resets them only at a clock edge. The port's
+  // readies and valids are therefore masked with the reset itself.
+  assign port_open = running && port_rst_n;
+
   // write address and data
-  assign s_axil_awready = running && !write_address_held;
-  assign s_axil_wready = running && !write_data_held;
-  assign write_fire = write_address_held && write_data_held && !s_axil_bvalid;
+  assign s_axil_awready = port_open && !write_address_held;
+  assign s_axil_wready = port_open && !write_data_held;
+  assign s_axil_bvalid = write_response && port_rst_n;
+  assign write_fire = write_address_held && write_data_held && !write_response;
 
   always_ff @(posedge axil_clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
       write_address_held <= 1'b0;
       write_data_held <= 1'b0;
-      s_axil_bvalid <= 1'b0;
+      write_response <= 1'b0;
     end else begin
       if (s_axil_awvalid && s_axil_awready) begin
         write_address_held <= 1'b1;
@@ -125,9 +134,9 @@ module cmp_registers (
         write_data_held <= 1'b0;
       end
       if (write_fire) begin
-        s_axil_bvalid <= 1'b1;
+        write_response <= 1'b1;
       end else if (s_axil_bready) begin
-        s_axil_bvalid <= 1'b0;
+        write_response <= 1'b0;
       end
     end
   end
@@ -301,7 +310,8 @@ module cmp_registers (
   end
 
   // read address and data
-  assign s_axil_arready = running && !read_waiting && !s_axil_rvalid;
+  assign s_axil_arready = port_open && !read_waiting && !read_response;
+  assign s_axil_rvalid = read_response && port_rst_n;
   assign read_fire = s_axil_arvalid && s_axil_arready;
 
   always_comb begin
@@ -323,16 +333,16 @@ module cmp_registers (
   always_ff @(posedge axil_clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
       read_waiting <= 1'b0;
-      s_axil_rvalid <= 1'b0;
+      read_response <= 1'b0;
     end else begin
       if (read_fire) begin
         read_waiting <= s_axil_araddr[11];
-        s_axil_rvalid <= !s_axil_araddr[11];
+        read_response <= !s_axil_araddr[11];
       end else if (read_waiting && count_done) begin
         read_waiting <= 1'b0;
-        s_axil_rvalid <= 1'b1;
+        read_response <= 1'b1;
       end else if (s_axil_rready) begin
-        s_axil_rvalid <= 1'b0;
+        read_response <= 1'b0;
       end
     end
   end

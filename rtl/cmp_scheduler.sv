@@ -69,6 +69,7 @@ module cmp_scheduler
   // lane table
   logic [LANES-1:0]                  lane_binding;
   logic [LANES-1:0][1:0]             successor_state;
+  logic [LANES-1:0]                  successor_beat_waiting;
 
   // shadow table
   logic [PARTITIONS-1:0][2:0]                shadow_state;
@@ -118,6 +119,7 @@ module cmp_scheduler
   logic                              take_grant;
   logic                              take_start;
   logic                              take_end;
+  logic                              take_discard;
   logic                              take_command;
   logic                              take_reset;
   logic                              take_hint;
@@ -136,13 +138,19 @@ module cmp_scheduler
   logic [LANES-1:0]                  successor_eligible;
   logic [PARTITIONS-1:0]             partition_needs_command;
   logic [PARTITIONS-1:0]             partition_has_successor;
+  logic [PARTITIONS-1:0]             partition_urgent;
   logic [PARTITIONS-1:0][LANE_BITS-1:0] partition_successor_lane;
+  logic [PARTITIONS-1:0]             partition_needs_discard;
+  logic [PARTITION_INDEX_BITS-1:0]   discard_partition;
+  logic [LANE_INDEX_BITS-1:0]        discard_lane;
 
   logic                              hint_dropped;
   logic                              hint_found;
   logic [LANE_INDEX_BITS-1:0]        hint_lane;
   logic                              request_refused;
   logic                              request_found;
+  logic                              request_waiting;
+  logic [LANE_INDEX_BITS-1:0]        request_successor_lane;
   logic [LANE_INDEX_BITS-1:0]        request_lane;
   logic [LANE_INDEX_BITS-1:0]        request_position;
   logic                              reset_refused;
@@ -152,6 +160,7 @@ module cmp_scheduler
   logic [LANES-1:0][7:0]             lane_channel_next;
   logic [LANES-1:0]                  lane_binding_next;
   logic [LANES-1:0][1:0]             successor_state_next;
+  logic [LANES-1:0]                  successor_beat_waiting_next;
   logic [LANES-1:0][7:0]             successor_channel_next;
   logic [PARTITIONS-1:0][2:0]        shadow_state_next;
   logic [PARTITIONS-1:0]             shadow_incoming_next;
@@ -221,27 +230,57 @@ module cmp_scheduler
     end
     for (int partition = 0; partition < PARTITIONS; partition++) begin
       partition_has_successor[partition] = 1'b0;
+      partition_urgent[partition] = 1'b0;
       partition_successor_lane[partition] = '0;
       for (int step = LANES_PER_PARTITION - 1; step >= 0; step--) begin
-        int local_lane;
-        local_lane = (int'(successor_preference[partition]) + step) % LANES_PER_PARTITION;
-        if (successor_eligible[partition * LANES_PER_PARTITION + local_lane]) begin
+        int lane;
+        lane = partition * LANES_PER_PARTITION + (int'(successor_preference[partition]) + step) % LANES_PER_PARTITION;
+        if (successor_eligible[lane] && (successor_beat_waiting[lane] || !partition_urgent[partition])) begin
           partition_has_successor[partition] = 1'b1;
-          partition_successor_lane[partition] = LANE_BITS'(local_lane);
+          partition_urgent[partition] = successor_beat_waiting[lane];
+          partition_successor_lane[partition] = LANE_BITS'(lane % LANES_PER_PARTITION);
         end
       end
       partition_needs_command[partition] = (shadow_state[partition] == SHADOW_DIRTY) || ((shadow_state[partition] == SHADOW_EMPTY) && partition_has_successor[partition]);
     end
   end
 
+  // A loaded successor whose run has not started gives the shadow to a run of
+  // the other lane whose first beat waits at the ingress. Its own beats may
+  // lie behind that beat, so waiting for it could stall the ingress for good.
   always_comb begin
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      partition_needs_discard[partition] = 1'b0;
+      for (int local_lane = 0; local_lane < LANES_PER_PARTITION; local_lane++) begin
+        int lane;
+        lane = partition * LANES_PER_PARTITION + local_lane;
+        if ((successor_state[lane] == SUCCESSOR_WAITING) && successor_beat_waiting[lane] && (LANE_BITS'(local_lane) != shadow_lane[partition])) begin
+          partition_needs_discard[partition] = 1'b1;
+        end
+      end
+      partition_needs_discard[partition] = partition_needs_discard[partition] && (shadow_state[partition] == SHADOW_LOADED) && (successor_state[partition * LANES_PER_PARTITION + int'(shadow_lane[partition])] == SUCCESSOR_LOADED);
+    end
+    discard_partition = '0;
+    for (int partition = PARTITIONS - 1; partition >= 0; partition--) begin
+      if (partition_needs_discard[partition]) begin
+        discard_partition = PARTITION_INDEX_BITS'(partition);
+      end
+    end
+    discard_lane = LANE_INDEX_BITS'(int'(discard_partition) * LANES_PER_PARTITION + int'(shadow_lane[discard_partition]));
+  end
+
+  // a load whose run's first beat waits goes ahead of the others
+  always_comb begin
+    logic command_urgent;
     command_possible = 1'b0;
+    command_urgent = 1'b0;
     command_choice = '0;
     for (int step = PARTITIONS - 1; step >= 0; step--) begin
       logic [PARTITION_INDEX_BITS-1:0] partition;
       partition = command_priority + PARTITION_INDEX_BITS'(step);
-      if (partition_needs_command[partition]) begin
+      if (partition_needs_command[partition] && (partition_urgent[partition] || !command_urgent)) begin
         command_possible = 1'b1;
+        command_urgent = partition_urgent[partition];
         command_choice = partition;
       end
     end
@@ -278,34 +317,49 @@ module cmp_scheduler
     end
   end
 
-  // unannounced run: an unbound lane first, else a lane between packets, round robin across partitions
+  // Unannounced run: an unbound lane first, else a lane between packets, round
+  // robin across partitions. Within each group a lane whose partition has no
+  // successor comes first, so that a loaded successor seldom gives way.
   always_comb begin
     logic [LANE_INDEX_BITS-1:0] position;
     logic [LANE_INDEX_BITS-1:0] lane;
-    logic unbound_found;
-    logic idle_found;
-    logic [LANE_INDEX_BITS-1:0] unbound_position;
-    logic [LANE_INDEX_BITS-1:0] idle_position;
-    unbound_found = 1'b0;
-    idle_found = 1'b0;
-    unbound_position = '0;
-    idle_position = '0;
+    logic partition_free;
+    logic [2:0] rank;
+    logic [2:0] best_rank;
+    logic [LANE_INDEX_BITS-1:0] best_position;
+    best_rank = '0;
+    best_position = '0;
     for (int step = LANES - 1; step >= 0; step--) begin
       position = LANE_INDEX_BITS'((int'(request_priority) + step) % LANES);
       lane = lane_at(position);
-      if (successor_state[lane] == SUCCESSOR_NONE) begin
-        if (!lane_bound[lane]) begin
-          unbound_found = 1'b1;
-          unbound_position = position;
-        end else if (!lane_in_packet[lane] && !lane_binding[lane]) begin
-          idle_found = 1'b1;
-          idle_position = position;
+      partition_free = 1'b1;
+      for (int local_lane = 0; local_lane < LANES_PER_PARTITION; local_lane++) begin
+        if (successor_state[(int'(lane) / LANES_PER_PARTITION) * LANES_PER_PARTITION + local_lane] != SUCCESSOR_NONE) begin
+          partition_free = 1'b0;
         end
+      end
+      rank = '0;
+      if (!lane_bound[lane]) begin
+        rank = partition_free ? 3'd4 : 3'd3;
+      end else if (!lane_in_packet[lane] && !lane_binding[lane]) begin
+        rank = partition_free ? 3'd2 : 3'd1;
+      end
+      if ((successor_state[lane] == SUCCESSOR_NONE) && (rank != 3'd0) && (rank >= best_rank)) begin
+        best_rank = rank;
+        best_position = position;
+      end
+    end
+    request_waiting = 1'b0;
+    request_successor_lane = '0;
+    for (int index = 0; index < LANES; index++) begin
+      if ((successor_state[index] == SUCCESSOR_WAITING) && (successor_channel[index] == request_channel)) begin
+        request_waiting = 1'b1;
+        request_successor_lane = LANE_INDEX_BITS'(index);
       end
     end
     request_refused = channel_failed[request_channel] || is_resident(request_channel, lane_bound, lane_channel, successor_state, successor_channel, shadow_incoming, shadow_channel) || is_outgoing(request_channel, outgoing_valid, outgoing_channel);
-    request_found = unbound_found || idle_found;
-    request_position = unbound_found ? unbound_position : idle_position;
+    request_found = best_rank != 3'd0;
+    request_position = best_position;
     request_lane = lane_at(request_position);
   end
 
@@ -323,10 +377,11 @@ module cmp_scheduler
   assign take_grant = !take_done && (|bind_request);
   assign take_start = !take_done && !take_grant && start_valid;
   assign take_end = !take_done && !take_grant && !take_start && (|end_pending);
-  assign take_command = !take_done && !take_grant && !take_start && !take_end && command_possible;
-  assign take_reset = !take_done && !take_grant && !take_start && !take_end && !take_command && reset_pending;
-  assign take_hint = !take_done && !take_grant && !take_start && !take_end && !take_command && !take_reset && hint_pending;
-  assign take_request = !take_done && !take_grant && !take_start && !take_end && !take_command && !take_reset && !take_hint && request_valid;
+  assign take_discard = !take_done && !take_grant && !take_start && !take_end && (|partition_needs_discard);
+  assign take_command = !take_done && !take_grant && !take_start && !take_end && !take_discard && command_possible;
+  assign take_reset = !take_done && !take_grant && !take_start && !take_end && !take_discard && !take_command && reset_pending;
+  assign take_hint = !take_done && !take_grant && !take_start && !take_end && !take_discard && !take_command && !take_reset && hint_pending;
+  assign take_request = !take_done && !take_grant && !take_start && !take_end && !take_discard && !take_command && !take_reset && !take_hint && request_valid;
 
   assign start_ready = take_start;
 
@@ -343,6 +398,7 @@ module cmp_scheduler
     lane_channel_next = lane_channel;
     lane_binding_next = lane_binding;
     successor_state_next = successor_state;
+    successor_beat_waiting_next = successor_beat_waiting;
     successor_channel_next = successor_channel;
     shadow_state_next = shadow_state;
     shadow_incoming_next = shadow_incoming;
@@ -414,6 +470,14 @@ module cmp_scheduler
       end
     end
 
+    // The shadow's copy is unchanged since its load, so it is dropped without a
+    // write-back, and its lane keeps the successor for a later load.
+    if (take_discard) begin
+      successor_state_next[discard_lane] = SUCCESSOR_WAITING;
+      shadow_incoming_next[discard_partition] = 1'b0;
+      shadow_state_next[discard_partition] = SHADOW_EMPTY;
+    end
+
     // a write-back takes the waiting load or clear into the same turnaround
     if (take_command) begin
       shadow_state_next[command_choice] = SHADOW_BUSY;
@@ -435,12 +499,18 @@ module cmp_scheduler
 
     if (take_hint && !hint_dropped && hint_found) begin
       successor_state_next[hint_lane] = SUCCESSOR_WAITING;
+      successor_beat_waiting_next[hint_lane] = 1'b0;
       successor_channel_next[hint_lane] = hint_channel_held;
     end
 
     if (take_request && !request_refused && request_found) begin
       successor_state_next[request_lane] = SUCCESSOR_WAITING;
+      successor_beat_waiting_next[request_lane] = 1'b1;
       successor_channel_next[request_lane] = request_channel;
+    end
+
+    if (take_request && request_waiting) begin
+      successor_beat_waiting_next[request_successor_lane] = 1'b1;
     end
   end
 
@@ -450,6 +520,7 @@ module cmp_scheduler
       lane_channel <= '0;
       lane_binding <= '0;
       successor_state <= '0;
+      successor_beat_waiting <= '0;
       successor_channel <= '0;
       shadow_state <= '0;
       shadow_incoming <= '0;
@@ -465,6 +536,7 @@ module cmp_scheduler
       lane_channel <= lane_channel_next;
       lane_binding <= lane_binding_next;
       successor_state <= successor_state_next;
+      successor_beat_waiting <= successor_beat_waiting_next;
       successor_channel <= successor_channel_next;
       shadow_state <= shadow_state_next;
       shadow_incoming <= shadow_incoming_next;
@@ -645,6 +717,7 @@ module cmp_scheduler
   scheduler_bind_loaded : assert property (@(posedge clk) disable iff (!rst_n) take_grant |-> (shadow_state[grant_partition] == SHADOW_LOADED));
   scheduler_end_binding : assert property (@(posedge clk) disable iff (!rst_n) take_end |-> (shadow_state[end_partition] == SHADOW_BINDING) && (end_lane_held[end_partition] == shadow_lane[end_partition]));
   scheduler_start_loaded : assert property (@(posedge clk) disable iff (!rst_n) take_start |-> (successor_state[start_lane] == SUCCESSOR_LOADED));
+  scheduler_discard_unstarted : assert property (@(posedge clk) disable iff (!rst_n) take_discard |-> (successor_state[discard_lane] == SUCCESSOR_LOADED));
   scheduler_done_busy : assert property (@(posedge clk) disable iff (!rst_n) take_done |-> (shadow_state[active_partition] == SHADOW_BUSY));
 `endif
 
