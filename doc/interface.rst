@@ -262,8 +262,9 @@ the same channel hinted twice                  the second hint is dropped
 a hint for a channel that is bound or loaded   dropped
 a hint whose predecessor is not bound          dropped; the run starts unannounced
 two hints for the lanes of one partition       the second waits until the shadow is free;
-                                               its run's first beat stalls the ingress
-                                               until then
+                                               if its first beat arrives first, the other
+                                               successor's copy gives way and is loaded
+                                               again later
 a beat for a channel being written back        the ingress stalls until the write-back
                                                ends, then the run starts unannounced
 both lanes of a partition end runs together    one shadow turnaround each, in the order

@@ -308,8 +308,14 @@ When the first data beat of ``C`` reaches the ingress:
    scheduler picks a lane: an unbound lane first, else a lane whose channel
    is between packets and which has no successor, in round-robin order. It
    loads ``C`` into that partition's shadow and rebinds the lane. If the
-   shadow holds a successor whose run has not started, that successor is
-   discarded and its lane loses it.
+   shadow holds a successor whose run has not started and whose first beat
+   is not waiting, the shadow's copy is dropped (it needs no write-back) and
+   the waiting run is loaded. The successor stays its lane's successor and
+   is loaded again later. The same hand-over applies when a hinted
+   successor's first beat waits while the shadow holds the other lane's
+   successor. Among the lanes that may be chosen, one whose partition holds
+   no successor is preferred, and the context mover serves loads whose first
+   beat is waiting ahead of the others.
 
 The scheduler decides on a channel's descriptor row as updated by every
 write still pending.
