@@ -246,10 +246,13 @@ module cmp_egress
     end
   end
 
+  // constant word selects, since a variable part-select here simulates wrongly once written back as a netlist
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (take[lane]) begin
-        beat_data[lane][16 * beat_words[lane] +: 16] <= next_data[lane];
+      for (int word = 0; word < 4; word++) begin
+        if (take[lane] && beat_words[lane] == 2'(word)) begin
+          beat_data[lane][16 * word +: 16] <= next_data[lane];
+        end
       end
     end
   end

@@ -357,4 +357,11 @@ module cmp_registers (
 
   assign s_axil_rresp = 2'b00;
 
+  // The reset mask only closes the port. At its release every masked
+  // handshake register is still clear, which the constraints rely on to
+  // time the reset-to-port path as asynchronous.
+`ifndef SYNTHESIS
+  register_mask_release : assert property (@(posedge core_clk) $rose(port_rst_n) |-> !running && !write_response && !read_response);
+`endif
+
 endmodule
