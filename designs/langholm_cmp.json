@@ -30,11 +30,23 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 6.667, "target_ns": 6.667}
+    {
+      "port": "core_clk",
+      "period_ns": 6.667,
+      "target_ns": 6.667
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "s_axil_aresetn", "active": "low", "sync": false}
+    {
+      "port": "s_axil_aresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "langholm_cmp_tb",
@@ -48,7 +60,9 @@
       "tb/langholm_cmp_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -64,9 +78,19 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/lzjh.py",
-  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "lzjh_partition"
+  ],
   "platform": "ihp-sg13g2",
   "flow": null,
-  "goal": {"figure": "bench_ingress_bytes_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_ingress_bytes_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -55,3 +55,15 @@ scheme = "other"
 from = ["rst_n", "s_axil_aresetn"]
 modes = ["shift"]
 reason = "in shift mode each reset synchronizer passes its raw reset port, so a shift never resets a chain"
+
+[[mutants.keep]]
+module = "clock_gate"
+reason = "the gate cell's latch must open on the low phase as the kit cell does; it is simulated as written"
+
+[[mutants.keep]]
+module = "clock_divider"
+reason = "the divided clock is a clock, simulated as written"
+
+[[mutants.keep]]
+module = "clock_mux"
+reason = "the clock mux is a clock path, simulated as written"
