@@ -31,7 +31,13 @@ foreach module [words SYNTH_BLACKBOXES] {
 read_rtl {*}$read_options {*}[words SYNTH_RTL]
 read_sdc -read_dir /opt/signoff [words SYNTH_SDC]
 
-synthesize -effort [words SYNTH_EFFORT]
+# the inner stages guide the equivalence check
+set synth_options [list -effort [words SYNTH_EFFORT]]
+if {[words SYNTH_STAGES] ne ""} {
+  file delete -force [words SYNTH_STAGES]
+  lappend synth_options -stages [words SYNTH_STAGES]
+}
+synthesize {*}$synth_options
 report_results
 write_netlist -flat [words SYNTH_NETLIST]
 report_cell_usage -flat

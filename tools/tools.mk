@@ -10,6 +10,12 @@ SYNTH := gatesyn $(ROOT)/tools/synth.tcl
 PNR := laypnr
 PNR_EXE := $(shell command -v laypnr)
 EQCHECK := eqcheck
+# reference of the RTL for the equivalence check, and its job file
+EQCHECK_REF = gatesyn ref --threads $(TOOL_THREADS)
+EQCHECK_REF_LIB := --lib
+EQCHECK_REF_BLACKBOX := --blackbox
+EQCHECK_REF_REMOVE := --remove-port
+EQCHECK_JOB = tclsh $(ROOT)/tools/eqcheck_job.tcl
 
 # open tools
 OPENROAD := openroad

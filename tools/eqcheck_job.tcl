@@ -1,0 +1,41 @@
+# Writes the eqcheck job of one level to standard output.
+#
+# The reference and its box ports lie in in/ref.v and in/ref.v.boxes, the netlist in in/net.v and
+# the synthesis stages in in/stages, one folder below the folder where eqcheck runs.
+# Usage: tclsh eqcheck_job.tcl TOP CLOCKS RESETS CONSTANTS WALL_SECONDS THREADS LIBERTY...
+# with CLOCKS a list of ports, RESETS and CONSTANTS lists of port and value pairs.
+lassign $argv top clocks resets constants wall threads
+set libraries [lrange $argv 6 end]
+
+proc quoted {items} {
+  return "\[[join [lmap item $items { string cat ' $item ' }] {, }]\]"
+}
+proc map {pairs} {
+  return "{[join [lmap {name value} $pairs { string cat "'$name': $value" }] {, }]}"
+}
+
+puts "input_paths:"
+puts {  - ['in/ref.v', 'in/ref.v.boxes']}
+puts {  - ['in/net.v', 'in/ref.v.boxes']}
+puts "verilog_design1_top: '$top'"
+puts "verilog_design2_top: '$top'"
+puts "liberty_files: [quoted $libraries]"
+puts "mode: replace"
+puts "golden_x: free"
+puts "coarse_cells: true"
+puts "clock: [quoted $clocks]"
+# Clock gates and the divided clock make several clocks, so glitches on clocks and resets are
+# left to timing sign-off.
+puts "control_rule: off"
+if {[llength $resets]} {
+  puts "reset: [map $resets]"
+  puts "reset_cycles: 8"
+}
+if {[llength $constants]} {
+  puts "constants: [map $constants]"
+}
+puts {hints: ['in/stages']}
+puts "threads: $threads"
+puts "budget_wall_s: $wall"
+puts "report_json: report.json"
+puts "log_file: check.log"
