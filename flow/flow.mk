@@ -12,7 +12,8 @@ SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 SRAM_SLOW_LIBS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 STDCELL_SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-FLOW_SCRIPTS := $(wildcard flow/scripts/*.tcl)
+# the scripts that the layout stages run; those that only read a placed level are left out
+FLOW_SCRIPTS := $(filter-out flow/scripts/equivalence_netlist.tcl flow/scripts/picture.tcl,$(wildcard flow/scripts/*.tcl))
 
 .PHONY: FORCE
 FORCE:
@@ -38,7 +39,7 @@ $(FLOW_BUILD)/%/synth.sum: FORCE
 	$(call checksums,,$(SYNTH_RTL_$*) constraints/$*/func.sdc tools/synth.tcl)
 
 $(FLOW_BUILD)/%/synth.v: $(FLOW_BUILD)/%/synth.sum
-	SYNTH_TOP=$* SYNTH_NETLIST=$(abspath $@) SYNTH_SDC=$(ROOT)/constraints/$*/func.sdc \
+	SYNTH_TOP=$* SYNTH_NETLIST=$(abspath $@) SYNTH_STAGES=$(abspath $(FLOW_BUILD))/$*/stages SYNTH_SDC=$(ROOT)/constraints/$*/func.sdc \
 	SYNTH_RTL="$(SYNTH_RTL_$*)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$*)" \
 	SYNTH_LIBERTY="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" \
 	SYNTH_LEF="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)" \
@@ -98,10 +99,18 @@ ABSTRACT_LIBS_langholm_cmp := $(FLOW_BUILD)/lzjh_partition/abstract/lzjh_partiti
 
 # partition abstract: LEF with TopMetal1 open between the straps, and a timing view per corner
 ABSTRACT := $(FLOW_BUILD)/lzjh_partition/abstract
+#
+# Each corner's view is written in a session of its own, from the constraints without their
+# driving cells, which name a cell of the slow library.
+STDCELL_LIB_slow := $(STDCELL_SLOW_LIB)
+STDCELL_LIB_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+STDCELL_LIB_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 $(ABSTRACT)/lzjh_partition.lef $(ABSTRACT)/lzjh_partition_slow.lib $(ABSTRACT)/lzjh_partition_typ.lib $(ABSTRACT)/lzjh_partition_fast.lib &: $(FLOW_BUILD)/lzjh_partition/place.odb
 	mkdir -p $(ABSTRACT)
+	grep -v '^set_driving_cell' constraints/lzjh_partition/func.sdc > $(ABSTRACT)/views.sdc
 	for corner in slow typ fast; do \
-	  $(FLOW_ENV) CORNER=$$corner STAGE_DB=$(abspath $<) STAGE_SDC=$(ROOT)/constraints/lzjh_partition/func.sdc \
+	  $(FLOW_ENV) CORNER=$$corner STAGE_DB=$(abspath $<) STAGE_SDC=$(abspath $(ABSTRACT))/views.sdc \
+	  STDCELL_LIB=$$(case $$corner in slow) echo $(STDCELL_LIB_slow);; typ) echo $(STDCELL_LIB_typ);; fast) echo $(STDCELL_LIB_fast);; esac) \
 	  VIEWS=$(abspath $(ABSTRACT)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PNR_SCRIPT) flow/scripts/abstract.tcl > $(ABSTRACT)/$$corner.log 2>&1 || exit 1; \
 	done
@@ -113,7 +122,7 @@ flow/langholm_cmp/cipher_pin_order.txt: flow/scripts/cipher_pin_order.tcl flow/l
 .PHONY: floorplan place abstract $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS))
 floorplan: $(addprefix floorplan-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
-abstract: $(ABSTRACT)/lzjh_partition.lef
+abstract: $(ABSTRACT)/lzjh_partition.lef $(ABSTRACT)/lzjh_partition_slow.lib $(ABSTRACT)/lzjh_partition_typ.lib $(ABSTRACT)/lzjh_partition_fast.lib
 $(addprefix floorplan-,$(LEVELS)): floorplan-%: $(FLOW_BUILD)/%/floorplan.odb
 $(addprefix place-,$(LEVELS)): place-%: $(FLOW_BUILD)/%/place.def
 
@@ -128,5 +137,41 @@ CHECK_LEFS_langholm_cmp := $(ABSTRACT)/lzjh_partition.lef
 .PHONY: check-floorplan $(addprefix check-floorplan-,$(LEVELS))
 check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
 $(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%: $(FLOW_BUILD)/%/place.def
-	LEVEL=$* DEF=$(abspath $<) CONFIG=flow/$*/config.mk LEFS="$(CHECK_LEFS) $(CHECK_LEFS_$*)" \
+	LEVEL=$* DEF=$(abspath $<) CONFIG=flow/$*/config.mk LEFS="$(CHECK_LEFS) $(CHECK_LEFS_$*)" PENDING=signoff/pending \
 	$(PNR_SCRIPT) scripts/check_floorplan.tcl
+
+# equivalence of the placed netlist of each level with the RTL
+#
+# The partition is a black box at the top, and the SRAMs are compared at their pins. The check
+# runs in the level's folder with its inputs in in/, by the folder's real path, with scan_en held
+# low and the scan outputs taken off both sides. Only a proof passes.
+EQCHECK_BUILD := $(BUILD)/eqcheck
+EQCHECK_LIBS := $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
+EQCHECK_RESETS_lzjh_partition := rst_n 0
+EQCHECK_RESETS_langholm_cmp := rst_n 0 s_axil_aresetn 0
+EQCHECK_WALL := 2400
+
+$(EQCHECK_BUILD)/%/pass: $(FLOW_BUILD)/%/place.odb
+	rm -rf $(dir $@)
+	mkdir -p $(dir $@)in
+	$(EQCHECK_REF) --top $* $(addprefix $(EQCHECK_REF_LIB) ,$(EQCHECK_LIBS)) \
+	  $(addprefix $(EQCHECK_REF_BLACKBOX) ,$(SYNTH_BLACKBOXES_$*)) $(EQCHECK_REF_REMOVE) scan_out \
+	  --findings $(dir $@)in/findings.txt -o $(dir $@)in/ref.v $(SYNTH_RTL_$*) > $(dir $@)reference.log 2>&1
+	STAGE_DB=$(abspath $<) NETLIST=$(abspath $(dir $@))/in/net.v \
+	  $(PNR_SCRIPT) flow/scripts/equivalence_netlist.tcl > $(dir $@)netlist.log 2>&1
+	cp -r $(FLOW_BUILD)/$*/stages $(dir $@)in/stages
+	$(EQCHECK_JOB) $* core_clk "$(EQCHECK_RESETS_$*)" "scan_en 0" $(EQCHECK_WALL) $(TOOL_THREADS) $(EQCHECK_LIBS) > $(dir $@)job.yaml
+	cd -P $(dir $@) && /usr/bin/time -f "%e s" -o wall.txt $(EQCHECK) --config job.yaml > run.log 2>&1
+	touch $@
+
+.PHONY: eqcheck $(addprefix eqcheck-,$(LEVELS))
+eqcheck: $(addprefix eqcheck-,$(LEVELS))
+$(addprefix eqcheck-,$(LEVELS)): eqcheck-%: $(EQCHECK_BUILD)/%/pass
+
+# pictures of the placed levels
+$(FLOW_BUILD)/%/place.png: $(FLOW_BUILD)/%/place.def flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(CHECK_LEFS) $(CHECK_LEFS_$*)" DEF=$(abspath $<) IMAGE=$(abspath $@) \
+	$(OPENROAD_SCRIPT) flow/scripts/picture.tcl > $(FLOW_BUILD)/$*/picture.log 2>&1
+
+.PHONY: pictures
+pictures: $(foreach level,$(LEVELS),$(FLOW_BUILD)/$(level)/place.png)

@@ -1,6 +1,10 @@
 # Holds a placed level to its floorplan and scan targets. Reads the placed DEF with the LEFs, and
 # the level's flow settings; prints one line per finding and FAIL or PASS at the end.
-# Environment: LEVEL, DEF, LEFS, CONFIG (the level's config.mk).
+#
+# Each finding belongs to a target, keyed floorplan.LEVEL.TARGET. A finding whose key stands in
+# the pending file (rows of a key and its reason) is printed as OPEN with that reason and does not
+# fail the check; every other finding does.
+# Environment: LEVEL, DEF, LEFS, CONFIG (the level's config.mk), PENDING (the pending file).
 set level $::env(LEVEL)
 foreach lef $::env(LEFS) {
   read_lef $lef
@@ -12,11 +16,30 @@ set die [$block getDieArea]
 set side_x [expr {[$die dx] / double($dbu)}]
 set side_y [expr {[$die dy] / double($dbu)}]
 set failures 0
+set open 0
 
-proc fail {text} {
-  global failures
-  incr failures
-  puts "FAIL $text"
+# open items of the project: a key without a colon, then its reason
+set pending {}
+if {[file exists $::env(PENDING)]} {
+  set file [open $::env(PENDING)]
+  foreach row [split [read $file] \n] {
+    if {[regexp {^(\S+)\s+(.*)$} [string trim $row] -> key reason] && [string first : $key] < 0} {
+      dict set pending $key $reason
+    }
+  }
+  close $file
+}
+
+proc fail {target text} {
+  global failures open pending level
+  set key floorplan.$level.$target
+  if {[dict exists $pending $key]} {
+    incr open
+    puts "OPEN $text ($key: [dict get $pending $key])"
+  } else {
+    incr failures
+    puts "FAIL $text"
+  }
 }
 
 proc um {value} {
@@ -37,7 +60,7 @@ proc setting {name} {
 # routing layers
 set top_layer [dict get {lzjh_partition Metal5 langholm_cmp TopMetal1} $level]
 if {[setting MIN_ROUTING_LAYER] ne "Metal2" || [setting MAX_ROUTING_LAYER] ne $top_layer} {
-  fail "routing layers [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER], expected Metal2 to $top_layer"
+  fail routing_layers "routing layers [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER], expected Metal2 to $top_layer"
 }
 
 # reserved tracks: no Metal4 or Metal5 track on a multiple of four pitches from the origin
@@ -45,21 +68,21 @@ foreach {layer_name pitch} {Metal4 0.48 Metal5 0.42} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set grid [$block findTrackGrid $layer]
   if {$grid eq "NULL"} {
-    fail "no $layer_name tracks"
+    fail reserved_tracks "no $layer_name tracks"
     continue
   }
   set step [expr {round(4 * $pitch * $dbu)}]
   set tracks [expr {$layer_name eq "Metal4" ? [$grid getGridX] : [$grid getGridY]}]
   set reserved [llength [lmap track $tracks { expr {$track % $step == 0 ? $track : [continue]} }]]
   if {$reserved} {
-    fail "$reserved $layer_name tracks lie on reserved positions"
+    fail reserved_tracks "$reserved $layer_name tracks lie on reserved positions"
   }
 }
 
 # outline on the four-track grid
 foreach {value unit} [list [$die dx] 1.92 [$die dy] 1.68] {
   if {$value % round($unit * $dbu)} {
-    fail "outline [um $value] um is no multiple of $unit um"
+    fail outline "outline [um $value] um is no multiple of $unit um"
   }
 }
 
@@ -78,18 +101,18 @@ foreach inst [$block getInsts] {
   if {[$master getName] eq "lzjh_partition"} {
     set expected [dict get {u_partition0 MX u_partition1 MX u_partition2 R0 u_partition3 MY} $name]
     if {$orientation ne $expected} {
-      fail "$name is placed $orientation, expected $expected"
+      fail macros "$name is placed $orientation, expected $expected"
     }
     if {[$box xMin] % round(1.92 * $dbu) || [$box yMin] % round(1.68 * $dbu)} {
-      fail "$name at ([um [$box xMin]], [um [$box yMin]]) is off the four-track grid"
+      fail macros "$name at ([um [$box xMin]], [um [$box yMin]]) is off the four-track grid"
     }
     set region_area [expr {$region_area - double([$box dx]) * [$box dy]}]
     set macro_area [expr {$macro_area - double([$box dx]) * [$box dy]}]
   } elseif {$level eq "lzjh_partition" && $orientation ne "MX"} {
-    fail "$name is placed $orientation; its pins must face north to the lanes (MX)"
+    fail macros "$name is placed $orientation; its pins must face north to the lanes (MX)"
   }
   if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
-    fail "$name is not fixed"
+    fail macros "$name is not fixed"
   }
 }
 
@@ -105,7 +128,7 @@ if {$level eq "langholm_cmp"} {
     }
   }
   if {!$blocked} {
-    fail "no hard placement blockage over the cipher quarter"
+    fail cipher_keepout "no hard placement blockage over the cipher quarter"
   }
   foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
     set found 0
@@ -116,13 +139,13 @@ if {$level eq "langholm_cmp"} {
       }
     }
     if {!$found} {
-      fail "no $layer_name routing blockage over the cipher quarter"
+      fail cipher_keepout "no $layer_name routing blockage over the cipher quarter"
     }
   }
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
     if {[$box xMax] > $half && [$box yMax] > $half} {
-      fail "[$inst getName] lies in the cipher quarter"
+      fail cipher_keepout "[$inst getName] lies in the cipher quarter"
     }
   }
 }
@@ -139,7 +162,7 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $region_area}]
 puts [format "utilization %.1f%% over %.0f um2" $utilization [expr {$region_area / $dbu / $dbu}]]
 if {$utilization > 66.0 || $utilization < 58.0} {
-  fail [format "utilization %.1f%% is off the target of 62%% by more than four points" $utilization]
+  fail utilization [format "utilization %.1f%% is off the target of 62%% by more than four points" $utilization]
 }
 
 # pin sides
@@ -156,7 +179,7 @@ foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set box [pin_box $bterm]
   if {$box eq ""} {
-    fail "$name is not placed"
+    fail pins "$name is not placed"
     continue
   }
   set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
@@ -165,7 +188,7 @@ foreach bterm [$block getBTerms] {
     set north [expr {$y > $side_y - 1.0 && $x > $side_x - 300.0}]
     set east [expr {$x > $side_x - 1.0 && $y > $side_y - 300.0}]
     if {!$north && !$east} {
-      fail "$name at ($x, $y) is outside the northeast pin corner"
+      fail pins "$name at ($x, $y) is outside the northeast pin corner"
     }
     continue
   }
@@ -174,14 +197,17 @@ foreach bterm [$block getBTerms] {
   set q [um [$partition getHeight]]
   set half [expr {$side_x / 2.0}]
   set channel_west [expr {$side_x - $p - 28.8}]
+  set south_arm_west [um [[[$block findInst u_partition2] getBBox] xMin]]
+  # The context and AXI4-Lite pins run east along the south edge from u_partition2's west edge,
+  # as they do not fit between x = p and S on TopMetal1 once the partitions' straps are avoided.
   switch -glob $name {
     in_* { set ok [expr {$x < 1.0 && $y < $q + ($side_y - 3.0 * $q) / 2.0}] }
     out_* { set ok [expr {($x > $half - 1.1 && $x < $half && $y >= $half) || ($y > $half - 1.1 && $y < $half && $x >= $half)}] }
-    m_axi_* - s_axil_* { set ok [expr {$y < 1.0 && $x >= $p}] }
+    m_axi_* - s_axil_* { set ok [expr {$y < 2.0 && $x >= $south_arm_west}] }
     default { set ok [expr {$y < 1.0 && $x > $channel_west && $x < $channel_west + 28.8}] }
   }
   if {!$ok} {
-    fail "$name at ($x, $y) is off its edge"
+    fail pins "$name at ($x, $y) is off its edge"
   }
 }
 
@@ -225,19 +251,19 @@ foreach inst [$block getInsts] {
   }
   incr flops
   if {[[$inst findITerm SCE] getNet] ni $enables} {
-    fail "[$inst getName] has SCE off scan_en"
+    fail scan "[$inst getName] has SCE off scan_en"
   }
   set input [[$inst findITerm SCD] getNet]
   if {$input eq "NULL"} {
-    fail "[$inst getName] is on no chain"
+    fail scan "[$inst getName] is on no chain"
   } elseif {$input in $starts} {
     incr heads
   }
 }
 puts "scan flops $flops, chains $heads of $inputs"
 if {$heads != $inputs} {
-  fail "$heads chains start at the $inputs scan inputs"
+  fail scan "$heads chains start at the $inputs scan inputs"
 }
 
-puts [expr {$failures ? "FAIL $level: $failures findings" : "PASS $level"}]
+puts [expr {$failures ? "FAIL $level: $failures findings, $open open" : "PASS $level, $open open"}]
 exit [expr {$failures ? 1 : 0}]

@@ -13,10 +13,10 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # floorplan
-# The die is the square of side S = 3q + 2c, 228 x 13.44 um, derived in the specification's
+# The die is the square of side S = 3q + 2c, 234 x 13.44 um, derived in the specification's
 # floorplan section; the cipher engine takes its northeast quarter.
-export DIE_AREA = 0 0 3064.32 3064.32
-export CORE_AREA = 0 0 3064.32 3064.32
+export DIE_AREA = 0 0 3144.96 3144.96
+export CORE_AREA = 0 0 3144.96 3144.96
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export LOAD_ADDITIONAL_FILES = 0
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl

@@ -13,11 +13,11 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # floorplan
-# The outline is 669 x 1.92 um by 598 x 1.68 um, derived in the specification's floorplan section.
+# The outline is 683 x 1.92 um by 614 x 1.68 um, derived in the specification's floorplan section.
 # The rows keep two sites from the east and west edges and four tracks from the south and north
 # edges, so that no rail reaches the outline.
-export DIE_AREA = 0 0 1284.48 1004.64
-export CORE_AREA = 0.96 1.68 1283.52 1002.96
+export DIE_AREA = 0 0 1311.36 1031.52
+export CORE_AREA = 0.96 1.68 1310.40 1029.84
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export LOAD_ADDITIONAL_FILES = 0
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/partition_pins.tcl

@@ -1,11 +1,10 @@
 # partition abstract for the top: a LEF and one timing view per corner
 #
 # Each corner is written in a session of its own, because with several corners loaded every view
-# gets the slow corner's clock-to-output.
+# gets the slow corner's clock-to-output. STDCELL_LIB is the corner's cell library at the core
+# supply.
 set corner $::env(CORNER)
-foreach library [glob $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_${corner}_*.lib] {
-  read_liberty $library
-}
+read_liberty $::env(STDCELL_LIB)
 foreach library $::env(SRAM_[string toupper $corner]_LIBS) {
   read_liberty $library
 }
