@@ -43,7 +43,7 @@ unit-test:
 # sign-off: functional checks in CI, early checks on the placed levels, the whole run outside CI
 .PHONY: signoff-function signoff-early signoff
 signoff-function:
-	signoff run signoff/langholm_cmp.toml --only lock,design,bench
+	signoff run signoff/langholm_cmp.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/function
 
 signoff-early: $(PLACED_DEF_lzjh_partition) $(PLACED_DEF_langholm_cmp)
 	signoff run signoff/lzjh_partition.toml --early $(PLACED_DEF_lzjh_partition)
@@ -54,4 +54,9 @@ signoff:
 	signoff run signoff/langholm_cmp.toml
 
 .PHONY: ci
-ci: lint model-test signoff-function place signoff-early check-floorplan
+ci: lint model-test signoff-function place signoff-early check-floorplan eqcheck
+
+# committed pictures, reduced from the flow's
+.PHONY: doc-pictures
+doc-pictures: pictures
+	for level in $(LEVELS); do convert $(FLOW_BUILD)/$$level/place.png -resize 480x480 -colors 64 doc/$${level}_placed.png; done

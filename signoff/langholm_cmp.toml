@@ -17,7 +17,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "lzjh_partition"
 lef = "build/flow/lzjh_partition/abstract/lzjh_partition.lef"
 gds = "build/flow/lzjh_partition/final.gds"
-lib = { slow = "build/flow/lzjh_partition/abstract/lzjh_partition_slow.lib", fast = "build/flow/lzjh_partition/abstract/lzjh_partition_fast.lib" }
+lib = { slow = "build/flow/lzjh_partition/abstract/lzjh_partition_slow.lib", typical = "build/flow/lzjh_partition/abstract/lzjh_partition_typ.lib", fast = "build/flow/lzjh_partition/abstract/lzjh_partition_fast.lib" }
 
 [[mode]]
 name = "func"
