@@ -429,9 +429,13 @@ vertical and horizontal track pitches differ (0.48 um and 0.42 um).
 Outline
 ~~~~~~~
 
-The partition area P holds its synthesized cells and SRAMs, with the scan
-flops swapped in, at 62% utilization. The top region T holds the top's own
-cells and four SRAMs at 62%. The L has three quarters of the square:
+The partition area P holds its placed cells and SRAMs at 62% utilization,
+and the top region T holds the top's placed cells and four SRAMs at 62%.
+The first outline was sized from synthesized areas and placed at 64.9%
+(partition) and 66.7% (top region), because the layout counts more cell
+area than synthesis and repair adds buffers; the outline below is sized
+from those placed areas, the top's scaled by its placed-to-synthesized
+ratio of 1.212 to the current RTL. The L has three quarters of the square:
 
 .. math::
 
@@ -440,18 +444,16 @@ cells and four SRAMs at 62%. The L has three quarters of the square:
 =====================================  ==================
 quantity                               value
 =====================================  ==================
-partition cells and SRAMs (synthesis)  762,256 um2
-scan flops (2,604 at 14.5 um2)         37,797 um2
-P                                      1,290,406 um2
-top cells and SRAMs (synthesis)        1,030,436 um2
-scan flops (8,393 at 14.5 um2)         121,826 um2
-T                                      1,858,487 um2
-S                                      3064.32 um (228 x 13.44 um)
+partition placed area                  837,496 um2
+P                                      1,350,800 um2
+top placed area                        1,248,625 um2
+T                                      2,013,911 um2
+S                                      3144.96 um (234 x 13.44 um)
+q                                      1031.52 um (614 x 1.68 um)
 c                                      25.2 um in y, 28.8 um in x
-q                                      1004.64 um (598 x 1.68 um)
-p                                      1284.48 um (669 x 1.92 um)
-inner strip S/2 - p                    247.68 um
-southwest block S - 2p - c             466.56 um
+p                                      1311.36 um (683 x 1.92 um)
+inner strip S/2 - p                    261.12 um
+southwest block S - 2p - c             493.44 um
 =====================================  ==================
 
 S is rounded up to a multiple of 13.44 um, which is a whole number of
@@ -480,9 +482,10 @@ the inner edges of the cipher keep-out in the cipher pin order, which
 ``flow/langholm_cmp/cipher_pin_order.txt``: handshake, last, keep and
 channel up the cipher's west edge on Metal3, and data along its south edge
 on Metal2 with byte 0 nearest the inner corner. The context and AXI4-Lite
-pins (351 in all) are spread along the south edge from the west edge of
-``u_partition2``, because they do not fit between x = p and S on TopMetal1
-once the partitions' straps are avoided. Clock, reset, scan and test pins
+pins (351 in all) run east along the south edge from the west edge of
+``u_partition2``, on TopMetal1 between the partitions' supply straps and
+clear of the clock channel, because they do not fit between x = p and S
+once the straps are avoided. Clock, reset, scan and test pins
 enter the south edge at the channel between ``u_partition2`` and
 ``u_partition3``.
 
@@ -556,3 +559,12 @@ total                                          30
 The lane's unit bench measured 17 cycles from the last ingress transfer of
 an 8-byte packet to its last output word on an idle lane, and the egress
 unit's bench 2 to 4 cycles from its link register to the port.
+
+Equivalence
+-----------
+
+The placed netlist of each level is proved equal to the RTL in CI, with the
+partitions and SRAMs as black boxes at the top. Scan is taken out of the
+comparison: ``scan_en`` is held at 0, the scan outputs are removed from
+both sides, and the partitions' chain inputs are reconnected as the RTL
+connects them. The resets are held for the first eight cycles.
