@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and got only the requirements and the plan. Each finding below gives the
 case that fails, its severity, the fix now in the specification, and the
-test or run that covers it. The column "status" says whether that test or
-run exists and passes at the commit named in the README.
+test or run that covers it. The column "status" gives the result of that test
+or run at the commit named in the README: "passes" for a bench run that
+passes, a figure where the run reports one, "open" where the run has not
+been made.
 
 Operation
 ---------
@@ -13,24 +15,24 @@ Operation
 ====  ========  ===========================================  ==========================================  ==================================  ===========
 ID    severity  failing case                                 fix                                         test or run                         status
 ====  ========  ===========================================  ==========================================  ==================================  ===========
-O1    serious   A match that reaches bytes not yet written   Consumed bytes stay in the lookahead until  bench run ``directed``: long        open
+O1    serious   A match that reaches bytes not yet written   Consumed bytes stay in the lookahead until  bench run ``directed``: long        passes
                 compares against stale history, so the       written; any byte at or beyond the written  repeats and self-overlap, checked
                 decoder expands different data.              pointer comes from the lookahead.           bit-exact against the model
-O2    serious   A hint loads the wrong partition's shadow,   The hint names its predecessor; the shadow  bench run ``directed``: hints for    open
+O2    serious   A hint loads the wrong partition's shadow,   The hint names its predecessor; the shadow  bench run ``directed``: hints for    passes
                 and the successor's beat blocks the          of the predecessor's partition is loaded.   every lane position, ``in_ready``
                 ingress for good.                                                                        watchdog
-O3    serious   ``ing_`` and ``egr_`` have no flow control;  Per-lane credits on both links; the packer  bench run ``flow``: long            open
+O3    serious   ``ing_`` and ``egr_`` have no flow control;  Per-lane credits on both links; the packer  bench run ``flow``: long            passes
                 a stalled egress port cannot stop the        stalls without credit.                      ``out_ready`` low periods, short
                 packer.                                                                                  packets to one lane; credit
                                                                                                          assertions
-O4    serious   A last transfer with one valid byte, and a   Byte-valid beside last on both links;       bench run ``flow``: packet lengths  open
+O4    serious   A last transfer with one valid byte, and a   Byte-valid beside last on both links;       bench run ``flow``: packet lengths  passes
                 rebind under backpressure, mislabel output.  per-lane FIFO of packet ends at the         1 to 24, rebinding under
                                                              egress.                                     backpressure
-O5    serious   A new channel in a dirty slot finds rows     A new or reset channel starts from a trie   bench run ``directed``: dirty slot  open
+O5    serious   A new channel in a dirty slot finds rows     A new or reset channel starts from a trie   bench run ``directed``: dirty slot  passes
                 with a matching tag.                         cleared over the context link.              reuse, first use after reset
-O6    minor     Input ``aaa`` reads a row before its         A lookup equal to the pending insert is     bench run ``directed``; model test  open
+O6    minor     Input ``aaa`` reads a row before its         A lookup equal to the pending insert is     bench run ``directed``; model test  passes
                 insert is written.                           served from the insert register.
-O7    minor     No register path reads the byte counters.    A 512-word window; a read meeting an        bench run ``registers``             open
+O7    minor     No register path reads the byte counters.    A 512-word window; a read meeting an        bench run ``registers``             passes
                                                              update returns the old or new value.
 ====  ========  ===========================================  ==========================================  ==================================  ===========
 
@@ -40,18 +42,18 @@ Limits, errors and mode changes
 ====  ========  ===========================================  ==========================================  ==================================  ===========
 ID    severity  failing case                                 fix                                         test or run                         status
 ====  ========  ===========================================  ==========================================  ==================================  ===========
-L1    serious   After ``rst_n`` stale descriptor rows send   A 256-bit channel-valid vector in flops;    bench run ``resets``: a hint and a  open
+L1    serious   After ``rst_n`` stale descriptor rows send   A 256-bit channel-valid vector in flops;    bench run ``resets``: a hint and a  passes
                 a channel to an unbound lane.                an invalid channel starts cleared.          beat in the first cycle after
                                                                                                          reset, random start state
-L2    serious   ``rst_n`` in mid-burst leaves stale beats    ``rst_n`` resets the context port; the      bench run ``resets``: memory reset  open
+L2    serious   ``rst_n`` in mid-burst leaves stale beats    ``rst_n`` resets the context port; the      bench run ``resets``: memory reset  passes
                 on the fabric.                               memory side resets with it.                 in each cycle of a burst
-L3    serious   ``s_axil_aresetn`` alone moves the context   Configuration is reset by ``rst_n`` only.   bench run ``resets``: register      open
+L3    serious   ``s_axil_aresetn`` alone moves the context   Configuration is reset by ``rst_n`` only.   bench run ``resets``: register      passes
                 base during a write-back.                                                                reset alone during moves
-L4    serious   An error response during a swap loses the    The shadow is left invalid, the channel     bench run ``errors``: SLVERR and    open
+L4    serious   An error response during a swap loses the    The shadow is left invalid, the channel     bench run ``errors``: SLVERR and    passes
                 only good copy.                              failed, the error recorded.                 DECERR on reads and writes
-L5    serious   An 8-bit tag wraps and old rows match        Row G is cleared at each reinitialization.  bench run ``directed`` (tag wrap);  open
+L5    serious   An 8-bit tag wraps and old rows match        Row G is cleared at each reinitialization.  bench run ``directed`` (tag wrap);  passes
                 again.                                                                                   model test of 300 wraps
-L6    minor     ``rst_n`` just after a divided-clock edge    The divider is held by the synchronized     bench run ``resets``: every         open
+L6    minor     ``rst_n`` just after a divided-clock edge    The divider is held by the synchronized     bench run ``resets``: every         passes
                 cuts the pulse short.                        reset registered once more.                 divider phase, pulse-width check
 L7    minor     A reset synchronizer on a chain resets it    Each reset synchronizer passes the raw      scan shift simulation               open
                 in mid-shift.                                reset port in shift mode.
@@ -63,15 +65,15 @@ Budgets
 ====  ========  ===========================================  ==========================================  ==================================  ===========
 ID    severity  failing case                                 fix                                         test or run                         status
 ====  ========  ===========================================  ==========================================  ==================================  ===========
-B1    serious   The top region is too small at 62%.          q is chosen so that the top region is at    first placement, utilization        open
+B1    serious   The top region is too small at 62%.          q is chosen so that the top region is at    first placement, utilization        63.4% top
                                                              62%; p = P / q; S = 3q + 2c.                script
 B2    serious   Stacked SRAM rows with 40 um gaps overflow.  Gaps of at least 80 um with exits at both   partition global route              open
                                                              ends.
 B3    serious   The inner strip and the channel under        ``u_partition1`` placed MX; strip at least  top global route, congestion map    open
                 ``u_partition1`` overflow.                   150 um.
-B4    serious   Aligned run ends stall the ingress port.     64-bit context links and in-place swap;     bench run ``workload``: aligned     open
+B4    serious   Aligned run ends stall the ingress port.     64-bit context links and in-place swap;     bench run ``workload``: aligned     2605 B/kc
                                                              the aligned case is reported.               figure
-B5    serious   16-bit lane words cap egress at 4 bytes a    Lane queues assemble 64-bit beats.          bench run ``workload``:             open
+B5    serious   16-bit lane words cap egress at 4 bytes a    Lane queues assemble 64-bit beats.          bench run ``workload``:             2651 B/kc
                 cycle.                                                                                   incompressible figure
 B6    minor     South-edge wires use most TopMetal1 tracks   Partition TopMetal1 straps under 15%.       top global route                    open
                 over the south partitions.

@@ -228,12 +228,12 @@ Resets
 reset              minimum     what it clears
 =================  ==========  =====================================================
 rst_n              16 cycles   everything on core_clk and the register file's
-                   of core_clk configuration: bindings, shadows, the channel-valid and
+                   (core_clk)  configuration: bindings, shadows, the channel-valid and
                                failed vectors, every queue and credit, the context
                                mover, CONTROL, CTX_BASE, IRQ_ENABLE, IRQ_STATUS and
                                ERROR_INFO; the byte counters are cleared afterwards
 s_axil_aresetn     4 cycles    the AXI4-Lite handshake and response state only
-                   of axil_clk
+                   (axil_clk)
 =================  ==========  =====================================================
 
 ``rst_n`` is asserted asynchronously. While the synchronized reset is low,

@@ -262,13 +262,13 @@ Context format
 
 A context is 384 words of 64 bits at ``CTX_BASE + 4096 * channel``:
 
-=========  ==============================================================
-words      contents
-=========  ==============================================================
-0 to 127   history: word ``w`` holds row ``2w`` in [31:0] and row ``2w + 1``
-           in [63:32]; byte ``k`` of a row is bits ``8k + 7 : 8k``
-128 to 383 trie row ``w - 128``
-=========  ==============================================================
+===========  ==============================================================
+words        contents
+===========  ==============================================================
+0 to 127     history: word ``w`` holds row ``2w`` in [31:0] and row ``2w + 1``
+             in [63:32]; byte ``k`` of a row is bits ``8k + 7 : 8k``
+128 to 383   trie row ``w - 128``
+===========  ==============================================================
 
 The context mover moves a context as 24 bursts of 16 beats, in word order.
 

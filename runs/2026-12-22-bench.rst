@@ -24,8 +24,13 @@ run                figures                                    result
 =================  =========================================  ==========
 workload           3882 bytes/kcycle, flush latency 29        pass
 incompressible     2651 bytes/kcycle, aligned ends 2605       pass
-directed, tagwrap, flow, errors, registers, resets,           pass
-reset_bursts
+directed                                                      pass
+tagwrap                                                       pass
+flow                                                          pass
+errors                                                        pass
+registers                                                     pass
+resets                                                        pass
+reset_bursts                                                  pass
 =================  =========================================  ==========
 
 The throughput goal of 4000 is missed. The lanes run at two cycles a byte
