@@ -40,6 +40,11 @@ lint:
 unit-test:
 	for unit in $(UNIT_TESTS); do $(MAKE) --no-print-directory -f tests/unit/$$unit/$$unit.mk $$unit-test || exit 1; done
 
+# placed setup slack of both levels, against the open items
+.PHONY: check-slack
+check-slack: $(PLACED_DEF_lzjh_partition) $(PLACED_DEF_langholm_cmp)
+	$(PYTHON) scripts/check_placed_slack.py signoff/pending $(FLOW_BUILD)/lzjh_partition/place_timing.rpt $(FLOW_BUILD)/langholm_cmp/place_timing.rpt
+
 # sign-off: functional checks in CI, early checks on the placed levels, the whole run outside CI
 .PHONY: signoff-function signoff-early signoff
 signoff-function:
@@ -54,7 +59,7 @@ signoff:
 	signoff run signoff/langholm_cmp.toml
 
 .PHONY: ci
-ci: lint model-test signoff-function place signoff-early check-floorplan eqcheck
+ci: lint model-test signoff-function place check-slack signoff-early check-floorplan eqcheck
 
 # committed pictures, reduced from the flow's
 .PHONY: doc-pictures
