@@ -752,13 +752,74 @@ module langholm_cmp_tb;
     drain();
   endtask
 
+  // The channel nears the end of its generation, is written back when the
+  // evictor takes its lane, and comes back as the successor of the host. Its
+  // saved context and the bench's encoder get a row that matches the first
+  // lookup after the next reinitialization and must not hit: the row that
+  // the reinitialization clears, holding the new generation, or another row,
+  // holding the new generation with bit 4 inverted.
+  task automatic reinit_over_stale_row(int channel, int evictor, int host, bit other_generation);
+    lzjh_encoder probe;
+    byte unsigned data [$];
+    logic [63:0] row;
+    logic [7:0] generation;
+    logic [7:0] tag;
+    logic [7:0] address;
+    int stale_clears;
+    while (encoders[channel].next_codeword < CODEWORD_LIMIT - 8) send_new(channel, 16, 1);
+    while (encoders[channel].next_codeword < CODEWORD_LIMIT - 2) send_new(channel, 2, 1);
+    u_ingress.push_hint(evictor, channel);
+    send_new(evictor, 64, 0);
+    drain();
+    wait_mover_idle();
+    make_data(64, 1, data);
+    probe = new();
+    probe.copy_state(encoders[channel]);
+    probe.encode(data);
+    generation = 8'(encoders[channel].generation + 1);
+    tag = other_generation ? generation ^ 8'h10 : generation;
+    address = other_generation ? generation ^ 8'h80 : generation;
+    if (probe.reinit_index < 0) begin
+      error($sformatf("channel %0d: the packet after the saved context has no reinitialization", channel));
+    end else if (other_generation && generation[4]) begin
+      error($sformatf("channel %0d: generation %0d already has bit 4 set", channel, generation));
+    end else begin
+      data[probe.reinit_index] = trie_hash(10'(probe.reinit_parent), address);
+      row = {1'b1, tag, 10'(probe.reinit_parent), data[probe.reinit_index], 9'(FIRST_CODEWORD), 10'd0, 18'd0};
+      encoders[channel].rows[address] = row;
+      u_memory.memory[(context_base + 32'(4096 * channel)) / 8 + 32'(128) + 32'(address)] = row;
+    end
+    stale_clears = encoders[channel].stale_clears;
+    u_ingress.push_hint(channel, host);
+    void'(send_packet(channel, data));
+    drain();
+    if (!other_generation && encoders[channel].stale_clears == stale_clears) begin
+      error($sformatf("channel %0d: the reinitialization found no row of its new generation", channel));
+    end
+  endtask
+
   task automatic test_tagwrap();
+    int channel;
     load_case("tagwrap");
     u_egress.ready_percent = 100;
+
+    // a first run takes lane 0, so that the wrap runs on lane 2, the first lane of partition 1
+    channel = case_channel(0);
+    send_new((channel + 1) % 256, 64, 0);
+    drain();
     for (int index = 0; index < int'(case_count[0]); index++) void'(send_case_packet(index));
     drain();
-    if (encoders[case_channel(0)].reinits < 257) error($sformatf("tag wrap case has %0d reinitializations", encoders[case_channel(0)].reinits));
-    check_counters(case_channel(0), case_channel(0));
+    if (encoders[channel].reinits < 257) error($sformatf("tag wrap case has %0d reinitializations", encoders[channel].reinits));
+    check_counters(channel, channel);
+
+    // reinitializations over planted rows, on lane 2 and then on lane 5, the
+    // second lane of partition 2, which the fifth of five new runs takes
+    note("a reinitialization clears a row of its new generation");
+    reinit_over_stale_row(channel, (channel + 2) % 256, (channel + 2) % 256, 1'b0);
+    for (int run = 0; run < 5; run++) send_new((channel + 3 + run) % 256, 64, 0);
+    drain();
+    note("a reinitialization ignores a row of another generation");
+    reinit_over_stale_row(channel, (channel + 8) % 256, (channel + 7) % 256, 1'b1);
   endtask
 
   function automatic int stream_of(const ref int channels [$], input int channel);
@@ -819,6 +880,7 @@ module langholm_cmp_tb;
 
   task automatic test_directed();
     byte unsigned pattern [$];
+    int start_round [8];
     logic [31:0] value;
     u_egress.ready_percent = 80;
     directed_case();
@@ -863,6 +925,22 @@ module langholm_cmp_tb;
     end
     drain();
     check_counters(100, 127);
+
+    // Eight unannounced runs open at once, each needing a lane of its own,
+    // after four runs in turn have moved the round-robin start to lane
+    // position 5. The short last run then frees its lane for one more run
+    // while the other seven stay open.
+    note("eight unannounced runs open at once, each needing a lane of its own");
+    for (int channel = 140; channel < 144; channel++) send_new(channel, 64, 0);
+    drain();
+    for (int stream = 0; stream < 8; stream++) begin
+      start_round[stream] = 0;
+      send_new(130 + stream, stream == 7 ? 16 : 400, 0, stream);
+    end
+    send_new(139, 64, 0, 7);
+    u_ingress.interleave(start_round);
+    drain();
+    check_counters(130, 143);
 
     // first use after reset: the slots still hold the old rows
     note("first use after reset: the slots still hold the old rows");

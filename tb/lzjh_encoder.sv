@@ -12,6 +12,13 @@ package lzjh_encoder_pkg;
     int generation;
     int reinits;
 
+    // rows that a reinitialization cleared while they held its new generation
+    int stale_clears;
+
+    // the first lookup after a reinitialization in the last packet
+    int reinit_parent;
+    int reinit_index;
+
     byte unsigned result [$];
     logic [31:0] bit_buffer;
     int bit_count;
@@ -28,6 +35,16 @@ package lzjh_encoder_pkg;
       write_pointer = 0;
       generation = 0;
       reinits = 0;
+      stale_clears = 0;
+    endfunction
+
+    function void copy_state(lzjh_encoder other);
+      history = other.history;
+      rows = other.rows;
+      next_codeword = other.next_codeword;
+      codeword_size = other.codeword_size;
+      write_pointer = other.write_pointer;
+      generation = other.generation;
     endfunction
 
     function void put(int value, int width);
@@ -73,8 +90,12 @@ package lzjh_encoder_pkg;
       int insert_address;
       logic [63:0] row;
       byte unsigned value;
+      int reinits_before;
 
       result.delete();
+      reinit_parent = -1;
+      reinit_index = -1;
+      reinits_before = reinits;
       bit_buffer = 32'd0;
       bit_count = 0;
       size = data.size();
@@ -94,6 +115,10 @@ package lzjh_encoder_pkg;
         end
 
         // lookup
+        if (reinits_before != reinits && reinit_index < 0) begin
+          reinit_parent = key;
+          reinit_index = index;
+        end
         row_index = int'(trie_hash(10'(key), value));
         row = rows[row_index];
         if (row[63] && row[62:55] == 8'(generation) && row[54:45] == 10'(key) && row[44:37] == value) begin
@@ -131,6 +156,7 @@ package lzjh_encoder_pkg;
           generation = (generation + 1) % 256;
           next_codeword = FIRST_CODEWORD;
           codeword_size = CODEWORD_SIZE_INITIAL;
+          if (rows[generation][63] && rows[generation][62:55] == 8'(generation)) stale_clears = stale_clears + 1;
           rows[generation] = 64'd0;
           reinits = reinits + 1;
         end
