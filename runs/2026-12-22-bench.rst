@@ -46,3 +46,28 @@ variable-offset write into the egress beat register is written back as a
 part-select with a negative base, which Verilator reads as offset zero. The
 write now uses a constant select per word. The check then caught 24 of 30
 mutants (85% needed) and 18 of 20 in control logic.
+
+Three survivors were then answered with bench tests: eight unannounced
+runs open at once (the scheduler's request position), and a
+reinitialization over a stale row planted in a saved context on lanes 2
+and 5 (the clear address and generation bit 4). The check then caught 26 of
+30 mutants and 19 of 20 in control logic, and passed.
+
+=========================================  =============================================
+survivor                                   reason it stands
+=========================================  =============================================
+``cmp_counter_bank.sv:84`` never reset     the clear sweep loads it at the first core
+                                           edge in reset, so it looks equivalent
+``cmp_byte_counters.sv:65`` ready at 1     requests are already held off while one
+                                           waits, so it looks equivalent
+``cmp_context_mover.sv:130`` ready at 1    the scheduler commands only an idle mover,
+                                           so it looks equivalent
+``sram_256x32.sv:11`` mask bit 26 at 1     needs an extension 1022 bytes back into a
+                                           partly written row of partition 3, slot 2;
+                                           no test yet (a listed miss)
+``lzjh_match_extend.sv:143`` write urgent  changes only speed (about 90 cycles); no
+                                           test yet (a listed miss)
+=========================================  =============================================
+
+None of the three "looks equivalent" cases was proved; the tool's own
+proof did not decide them.

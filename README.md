@@ -35,7 +35,7 @@ clock tree and routing.
 | bench runs (Verilator and the simulator) | all pass | 9 of 9 | met |
 | throughput, workload run | at least 4000 bytes/kcycle | 3882 | open |
 | flush latency, idle lane | at most 36 cycles | 29 | met |
-| mutants caught, all modules / control | 85% / 70% | 80% / 90% | open |
+| mutants caught, all modules / control | 85% / 70% | 87% (26 of 30) / 95% (19 of 20) | met |
 | equivalence of the placed netlists to the RTL | proved | both levels proved | met |
 | cells after synthesis | 24,000 a partition and 24,000 at the top (estimate) | 24,721 and 45,058 | top over the estimate |
 | static IR drop, skew 0.7 ns, insertion 5.1 ns | per the specification | not measured | open |
