@@ -69,7 +69,8 @@ set_output_delay -clock s_axil_aclk -min 0.0 $register_outputs
 # path from the reset synchronizer to these ports carries no synchronous event; it keeps a bound of
 # one register clock period.
 set register_handshakes [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_arready s_axil_rvalid}]
-set core_reset_flop [get_cells {u_core_reset.stage\[1\]*}]
+# The pattern avoids the bus brackets, which the netlist and the DEF escape differently.
+set core_reset_flop [get_cells {u_core_reset.stage*1*}]
 set_max_delay 13.333 -ignore_clock_latency -from $core_reset_flop -to $register_handshakes
 set_false_path -hold -from $core_reset_flop -to $register_handshakes
 
