@@ -6,16 +6,19 @@ TOOL_THREADS := 4
 
 # simulation, synthesis, layout, equivalence
 SIM := poppy
+# bench in the simulator from a random two-state start of the design: $(call SIM_BENCH,FILES.f,TOP,DESIGN,SEED)
+SIM_BENCH = $(SIM) sim -f $(1) --top $(2) --seed $(4) --two-state=random:$(4) --two-state-module $(3) --threads $(TOOL_THREADS)
+# four-state simulation without timing, from an unknown state: $(SIM_GATE) --top TOP FILES
+SIM_GATE = $(SIM) sim -nospecify --threads $(TOOL_THREADS)
 SYNTH := gatesyn $(ROOT)/tools/synth.tcl
 PNR := laypnr
 PNR_EXE := $(shell command -v laypnr)
-EQCHECK := eqcheck
-# reference of the RTL for the equivalence check, and its job file
-EQCHECK_REF = gatesyn ref --threads $(TOOL_THREADS)
-EQCHECK_REF_LIB := --lib
-EQCHECK_REF_BLACKBOX := --blackbox
-EQCHECK_REF_REMOVE := --remove-port
-EQCHECK_JOB = tclsh $(ROOT)/tools/eqcheck_job.tcl
+# equivalence: the reference of the RTL, its job file and the proof, run in the job's folder
+# $(call EQUIVALENCE_REFERENCE,TOP,LIBERTY,BLACKBOXES,FINDINGS,OUTPUT,RTL)
+EQUIVALENCE_REFERENCE = gatesyn ref --threads $(TOOL_THREADS) --top $(1) $(addprefix --lib ,$(2)) \
+  $(addprefix --blackbox ,$(3)) --remove-port scan_out --findings $(4) -o $(5) $(6)
+EQUIVALENCE_JOB = tclsh $(ROOT)/tools/eqcheck_job.tcl
+EQUIVALENCE_PROOF = eqcheck --config
 
 # open tools
 OPENROAD := openroad
