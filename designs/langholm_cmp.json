@@ -73,7 +73,10 @@
       "+test=errors",
       "+test=registers",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset_bursts +verilator+rand+reset+2 +verilator+seed+11"
+      "+test=reset_bursts +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=handover",
+      "+test=long_runs",
+      "+test=switching +memory=one_port"
     ]
   },
   "spec": "doc/specification.rst",

@@ -63,6 +63,12 @@ module axi_memory (
   logic [31:0] base = 32'd0;
   logic [31:0] old_base = 32'd0;
 
+  // With +memory=one_port the memory serves one burst at a time, reads and
+  // writes in the order of their addresses, as a controller with a single
+  // port may. A read burst's data waits for every write burst accepted before
+  // it, and W data of a later write waits for every earlier read burst.
+  bit one_port = 1'b0;
+
   // error injection, one burst each
   int inject_write_channel = -1;
   int inject_read_channel = -1;
@@ -77,6 +83,10 @@ module axi_memory (
   int printed = 0;
   int write_bursts = 0;
   int read_bursts = 0;
+  int channel_write_bursts [256];
+  int channel_read_bursts [256];
+  int channel_reads_done [256];
+  int port_conflicts = 0;
   longint last_aw_cycle = -1;
   longint last_ar_cycle = -1;
   int outstanding_writes [256];
@@ -89,6 +99,7 @@ module axi_memory (
   burst_t write_responses [$];
   burst_t reads [$];
   logic [63:0] write_data [$];
+  bit port_order [$];
   int write_beat = 0;
   int read_beat = 0;
 
@@ -105,6 +116,7 @@ module axi_memory (
     write_responses.delete();
     reads.delete();
     write_data.delete();
+    port_order.delete();
     written.delete();
     write_beat = 0;
     read_beat = 0;
@@ -113,6 +125,11 @@ module axi_memory (
       next_write_word[channel] = 0;
       next_read_word[channel] = 0;
     end
+  endfunction
+
+  // burst kinds in the order of their addresses: 1 for a read
+  function bit port_serves(bit read);
+    return !one_port || (port_order.size() > 0 && port_order[0] == read);
   endfunction
 
   // channel of a burst address, or -1
@@ -159,6 +176,10 @@ module axi_memory (
       int word;
       cycle = cycle + 1;
 
+      // port order, a read first when both addresses come together
+      if (one_port && arvalid && arready) port_order.push_back(1'b1);
+      if (one_port && awvalid && awready) port_order.push_back(1'b0);
+
       // write address
       if (awvalid && awready) begin
         channel = channel_of(awaddr, awlen, awsize, awburst, "write");
@@ -171,6 +192,7 @@ module axi_memory (
           end
           next_write_word[channel] = (word + 16) % 384;
           outstanding_writes[channel] = outstanding_writes[channel] + 1;
+          channel_write_bursts[channel] = channel_write_bursts[channel] + 1;
         end
         entry.channel = channel;
         entry.word = int'(awaddr[31:3]);
@@ -188,8 +210,13 @@ module axi_memory (
       if (wvalid && wready) begin
         if (wstrb != 8'hFF) error($sformatf("write strobe %02x", wstrb));
         if (wlast != (write_beat == 15)) error($sformatf("wlast %0d on beat %0d of a write burst", wlast, write_beat));
+        if (one_port && (read_beat != 0 || !port_serves(1'b0))) begin
+          port_conflicts = port_conflicts + 1;
+          error("one-port memory took a write beat out of its turn");
+        end
         write_data.push_back(wdata);
         write_beat = (write_beat + 1) % 16;
+        if (one_port && write_beat == 0) void'(port_order.pop_front());
       end
 
       // burst complete
@@ -226,6 +253,7 @@ module axi_memory (
         last_ar_cycle = cycle;
         read_bursts = read_bursts + 1;
         if (channel >= 0) begin
+          channel_read_bursts[channel] = channel_read_bursts[channel] + 1;
           if (word != next_read_word[channel] && word != 0) begin
             error($sformatf("read burst of channel %0d at word %0d, expected word %0d", channel, word, next_read_word[channel]));
           end
@@ -248,14 +276,20 @@ module axi_memory (
 
       // read data
       if (rvalid && rready) begin
+        if (one_port && write_beat != 0) begin
+          port_conflicts = port_conflicts + 1;
+          error("one-port memory sent a read beat inside a write burst");
+        end
         read_beat = read_beat + 1;
         if (read_beat == 16) begin
+          if (reads[0].channel >= 0) channel_reads_done[reads[0].channel] = channel_reads_done[reads[0].channel] + 1;
           void'(reads.pop_front());
           read_beat = 0;
+          if (one_port) void'(port_order.pop_front());
         end
       end
       if (!(rvalid && !rready)) begin
-        if (reads.size() > 0 && reads[0].due <= cycle) begin
+        if (reads.size() > 0 && reads[0].due <= cycle && port_serves(1'b1)) begin
           word = reads[0].word + read_beat;
           if (!written.exists(word)) begin
             error($sformatf("read of context word %08x of channel %0d, never written since reset", 8 * word, reads[0].channel));
@@ -274,7 +308,7 @@ module axi_memory (
 
       // ready pattern
       drive_awready <= $urandom_range(99) < ready_percent;
-      drive_wready <= $urandom_range(99) < ready_percent;
+      drive_wready <= $urandom_range(99) < ready_percent && port_serves(1'b0);
       drive_arready <= $urandom_range(99) < ready_percent;
     end
   end
@@ -285,7 +319,15 @@ module axi_memory (
   endfunction
 
   initial begin
+    string mode;
     reset_state();
+    if ($value$plusargs("memory=%s", mode)) begin
+      if (mode == "one_port") begin
+        one_port = 1'b1;
+      end else if (mode != "two_port") begin
+        error($sformatf("unknown memory mode %s", mode));
+      end
+    end
   end
 
 endmodule

@@ -1401,6 +1401,201 @@ module langholm_cmp_tb;
     check_counters(50, 61);
   endtask
 
+  // beats of a staged stream moved to the port in the order the test gives
+  function void move_beats(int stream, int count);
+    for (int index = 0; index < count && u_ingress.staged[stream].size() > 0; index++) begin
+      u_ingress.beats.push_back(u_ingress.staged[stream].pop_front());
+    end
+  endfunction
+
+  function automatic int single_lane(logic [7:0] lanes);
+    int lane;
+    lane = -1;
+    for (int index = 0; index < 8; index++) begin
+      if (lanes[index] && lane >= 0) return -1;
+      if (lanes[index]) lane = index;
+    end
+    return lane;
+  endfunction
+
+  // A and B run on the two lanes of one partition. A2 is hinted after A, and
+  // B2 after B once the shadow has taken A2. B ends first, and B2's first beat
+  // waits at the port with A's remaining beats behind it, so the shadow must
+  // give A2 up to B2 and load A2 again later.
+  task automatic test_handover();
+    logic [31:0] status;
+    logic [7:0] bound;
+    byte unsigned data [$];
+    int lane_a;
+    int lane;
+    int channel_a;
+    int channel_a2;
+    int channel_b;
+    int channel_b2;
+    int loads_before;
+    int loads_at_wait;
+    int a_beats_behind;
+    channel_a2 = 70;
+    channel_a = 71;
+    channel_b2 = 72;
+    channel_b = -1;
+    u_egress.ready_percent = 100;
+    u_memory.read_latency = 6;
+
+    // A2 leaves a saved context when A takes its lane
+    note("A2 runs, then A takes its lane and A2 is written back");
+    send_new(channel_a2, 300, 0);
+    drain();
+    wait_mover_idle();
+    register_read(REGISTER_STATUS, status);
+    lane_a = single_lane(status[7:0]);
+    if (lane_a < 0) begin
+      error($sformatf("STATUS %08x after the first run shows no single bound lane", status));
+      return;
+    end
+    u_ingress.push_hint(channel_a, channel_a2);
+    send_new(channel_a, 300, 0);
+    drain();
+    wait_mover_idle();
+    register_read(REGISTER_STATUS, status);
+    if (status[7:0] != 8'(1 << lane_a)) error($sformatf("STATUS %08x after A took the lane of A2", status));
+    if (u_memory.channel_write_bursts[channel_a2] != CONTEXT_WORDS / BURST_BEATS) begin
+      error($sformatf("channel %0d left its lane with %0d write bursts", channel_a2, u_memory.channel_write_bursts[channel_a2]));
+    end
+
+    // unannounced runs until one takes the other lane of A's partition
+    note("unannounced runs until one takes the other lane of A's partition");
+    bound = status[7:0];
+    for (int channel = 80; channel < 87 && channel_b < 0; channel++) begin
+      send_new(channel, 100, 0);
+      drain();
+      wait_mover_idle();
+      register_read(REGISTER_STATUS, status);
+      lane = single_lane(status[7:0] & ~bound);
+      bound = status[7:0];
+      if (lane == (lane_a ^ 1)) channel_b = channel;
+    end
+    if (channel_b < 0) begin
+      error($sformatf("no unannounced run took lane %0d, STATUS %08x", lane_a ^ 1, status));
+      return;
+    end
+    note($sformatf("A is channel %0d on lane %0d, B channel %0d on lane %0d, A2 channel %0d, B2 channel %0d",
+                   channel_a, lane_a, channel_b, lane_a ^ 1, channel_a2, channel_b2));
+
+    // A's long packet, B's short one beside it, B2's first beat, then the rest of A and A2
+    note("B2's first beat waits while the shadow holds A2, with A's beats behind it");
+    make_data(1500, 0, data);
+    void'(send_packet(channel_a, data, 0));
+    make_data(300, 0, data);
+    void'(send_packet(channel_b, data, 1));
+    for (int count = 0; count < 2; count++) begin
+      make_data(200, 0, data);
+      void'(send_packet(channel_b2, data, 2));
+      make_data(300, 0, data);
+      void'(send_packet(channel_a2, data, 3));
+    end
+    loads_before = u_memory.channel_reads_done[channel_a2];
+    u_ingress.push_hint(channel_a2, channel_a);
+    move_beats(0, 60);
+    u_ingress.push_hint(channel_b2, channel_b);
+    while (u_ingress.staged[1].size() > 0) begin
+      move_beats(0, 1);
+      move_beats(1, 1);
+    end
+    move_beats(2, 1);
+    a_beats_behind = u_ingress.staged[0].size();
+    while (u_ingress.staged[0].size() > 0) begin
+      move_beats(0, 1);
+      move_beats(2, 1);
+    end
+    move_beats(2, u_ingress.staged[2].size());
+    move_beats(3, u_ingress.staged[3].size());
+
+    // the case holds when B2's first beat reaches the port
+    while (!(u_ingress.presenting && !u_ingress.current.hint && u_ingress.current.channel == 8'(channel_b2))) begin
+      @(posedge bench_clk);
+    end
+    loads_at_wait = u_memory.channel_reads_done[channel_a2] - loads_before;
+    note($sformatf("B2's first beat at the port with %0d beats of A behind it; A2 has %0d of %0d read bursts done",
+                   a_beats_behind, loads_at_wait, CONTEXT_WORDS / BURST_BEATS));
+    if (loads_at_wait != CONTEXT_WORDS / BURST_BEATS) begin
+      error("the shadow did not hold A2 when B2's first beat came, so the case was not reached");
+    end
+    drain();
+    note($sformatf("A2 was read in %0d bursts in all", u_memory.channel_reads_done[channel_a2] - loads_before));
+    if (u_memory.channel_reads_done[channel_a2] - loads_before != 2 * CONTEXT_WORDS / BURST_BEATS) begin
+      error($sformatf("A2 was read in %0d bursts, expected two loads: the shadow's copy gives way to B2 and is loaded again",
+                      u_memory.channel_reads_done[channel_a2] - loads_before));
+    end
+    check_counters(channel_a2, channel_b2);
+    check_counters(80, 86);
+  endtask
+
+  // Every lane runs A, three packets of 1500 bytes, with A2 hinted inside A's
+  // first packet and sent after A's last. A2 is the last run on its lane, so
+  // its counts must appear without a later rebind.
+  task automatic test_long_runs();
+    byte unsigned data [$];
+    int start_round [8];
+    u_egress.ready_percent = 90;
+    note("three packets of 1500 bytes a run on every lane, the successor hinted inside the first");
+    for (int stream = 0; stream < 8; stream++) begin
+      for (int count = 0; count < 3; count++) begin
+        make_data(1500, stream % 4 == 3 ? 1 : 0, data);
+        void'(send_packet(160 + stream, data, stream));
+        if (count == 0) begin
+          u_ingress.insert_hint(168 + stream, 160 + stream, stream, 12);
+        end
+      end
+      make_data(1500, 0, data);
+      void'(send_packet(168 + stream, data, stream));
+      make_data(700, stream % 4 == 1 ? 1 : 0, data);
+      void'(send_packet(168 + stream, data, stream));
+      start_round[stream] = 3 * stream;
+    end
+    u_ingress.interleave(start_round);
+    drain();
+    note("byte counters of every channel, with no run after the last on each lane");
+    check_counters(0, 255);
+  endtask
+
+  // Runs of three channels take turns on every lane, each announced inside
+  // the run before it, so that write-backs and loads meet on the context
+  // port. The returning runs then start unannounced.
+  task automatic test_switching();
+    byte unsigned data [$];
+    int start_round [8];
+    int channel;
+    u_egress.ready_percent = 90;
+    u_memory.read_latency = 6;
+    u_memory.ready_percent = 85;
+    note("three channels a lane take turns, each hinted inside the run before it");
+    for (int stream = 0; stream < 8; stream++) begin
+      for (int run = 0; run < 7; run++) begin
+        channel = 200 + stream + 8 * (run % 3);
+        make_data(150 + 40 * ((run + stream) % 4), 0, data);
+        void'(send_packet(channel, data, stream));
+        if (run < 6) u_ingress.push_hint(200 + stream + 8 * ((run + 1) % 3), channel, stream);
+        make_data(120 + 30 * ((run + 2 * stream) % 5), 0, data);
+        void'(send_packet(channel, data, stream));
+      end
+      start_round[stream] = 4 * stream;
+    end
+    u_ingress.interleave(start_round);
+    drain();
+    note("every channel returns unannounced");
+    for (int round = 0; round < 2; round++) begin
+      for (int channel = 200; channel < 224; channel++) begin
+        make_data(100 + 20 * ((channel + round) % 7), 0, data);
+        void'(send_packet(channel, data, (channel + round) % 8));
+      end
+      foreach (start_round[stream]) start_round[stream] = 0;
+      u_ingress.interleave(start_round);
+    end
+    drain();
+    check_counters(200, 223);
+  endtask
+
   // each test runs in a process of its own
   bit go = 1'b0;
   bit finished = 1'b0;
@@ -1479,7 +1674,32 @@ module langholm_cmp_tb;
 
   initial begin
     wait (go);
-    if (!(test inside {"workload", "incompressible", "tagwrap", "directed", "flow", "errors", "registers", "resets", "reset_bursts"})) begin
+    if (test == "handover") begin
+      test_handover();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (go);
+    if (test == "long_runs") begin
+      test_long_runs();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (go);
+    if (test == "switching") begin
+      test_switching();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (go);
+    if (!(test inside {"workload", "incompressible", "tagwrap", "directed", "flow", "errors", "registers", "resets", "reset_bursts",
+                  "handover", "long_runs", "switching"})) begin
       error($sformatf("unknown test %s", test));
       finished = 1'b1;
     end
@@ -1528,6 +1748,7 @@ module langholm_cmp_tb;
     $display("FIGURE cycles %0d", cycle);
     if (quiet_failures > 1) $display("ERROR: a port was active in reset in %0d checks, the first is shown above", quiet_failures);
     $display("context port: %0d read and %0d write bursts, %0d errors injected", u_memory.read_bursts, u_memory.write_bursts, u_memory.injected);
+    if (u_memory.one_port) $display("context port served one burst at a time");
     $display("checked %0d packets; errors: scoreboard %0d, context port %0d, register port %0d, bench encoder %0d",
              board.packets_checked, board.errors - model_errors, u_memory.errors, u_registers.errors, model_errors);
     if (board.errors + u_memory.errors + u_registers.errors == 0 && board.packets_checked > 0) begin

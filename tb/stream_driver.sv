@@ -81,6 +81,14 @@ module stream_driver
     add(stream, beat);
   endfunction
 
+  // a hint placed among the beats already staged for a stream
+  function void insert_hint(int channel, int predecessor, int stream, int position);
+    beat_t beat;
+    push_hint(channel, predecessor, stream);
+    beat = staged[stream].pop_back();
+    staged[stream].insert(position, beat);
+  endfunction
+
   function automatic void push_packet(int channel, int packet, const ref byte unsigned bytes [$], input int stream = -1);
     beat_t beat;
     int length;

@@ -28,6 +28,85 @@ def noise(rng, size):
     return bytes(rng.randrange(256) for _ in range(size))
 
 
+# trie rows that keep one row through its clear, as a lane that clears it too late would see them
+class KeptRow(list):
+
+    def __init__(self, rows, index):
+        super().__init__(rows)
+        self.index = index
+
+    def __setitem__(self, index, value):
+        if index == self.index and value == 0:
+            return
+        super().__setitem__(index, value)
+
+
+def wrap_encoder(rng, generation):
+    # the last codeword of generation - 1 is used, so the next miss reinitializes into generation
+    encoder = lzjh.ChannelEncoder()
+    encoder.history = bytearray(noise(rng, lzjh.HISTORY_SIZE))
+    encoder.write_pointer = rng.randrange(lzjh.HISTORY_SIZE)
+    encoder.generation = (generation - 1) & 0xFF
+    encoder.next_codeword = lzjh.CODEWORD_LIMIT
+    encoder.codeword_size = 9
+    for _ in range(160):
+        encoder.rows[rng.randrange(lzjh.TRIE_ROWS)] = lzjh.trie_row(
+            encoder.generation, rng.randrange(1024), rng.randrange(256),
+            rng.randrange(lzjh.FIRST_CODEWORD, lzjh.CODEWORD_LIMIT), rng.randrange(lzjh.HISTORY_SIZE))
+    return encoder
+
+
+def character_for(parent, row):
+    return row ^ lzjh.trie_hash(parent, 0)
+
+
+def stale_packets(rng, generation, kind, delay):
+    # the packets, and the key of the stale lookup
+    first = rng.randrange(256)
+    second = rng.randrange(256)
+    if kind == "ordinal":
+        data = [first, second]
+        while len(data) < 2 + delay:
+            data.append(rng.randrange(256))
+        parent = lzjh.ORDINAL_KEY_BASE + data[-1]
+        data.append(character_for(parent, generation))
+        return [bytes(data)], parent
+    if kind == "node":
+        # second third second third makes node 4, which then looks up the last byte
+        third = rng.randrange(256)
+        parent = lzjh.FIRST_CODEWORD
+        return [bytes([first, second, third, second, third, character_for(parent, generation)])], parent
+    # the reinitialization ends the first packet, and the second packet's first lookup is stale
+    start = rng.randrange(256)
+    parent = lzjh.ORDINAL_KEY_BASE + start
+    return [bytes([first, second]), bytes([start, character_for(parent, generation)])], parent
+
+
+def stale_row_case(writer, rng, channel, generation, kind, delay, mode):
+    # row G holds a key of tag G, which a lane that reads the row before its clear would hit
+    for _ in range(1000):
+        encoder = wrap_encoder(rng, generation)
+        packets, parent = stale_packets(rng, generation, kind, delay)
+        stale = lzjh.trie_row(generation, parent, packets[-1][-1], rng.randrange(lzjh.FIRST_CODEWORD, 64),
+                              rng.randrange(lzjh.HISTORY_SIZE))
+        encoder.rows[generation] = stale
+        right = lzjh.ChannelEncoder()
+        right.load(encoder.state_word(), encoder.context_words())
+        late = lzjh.ChannelEncoder()
+        late.load(encoder.state_word(), encoder.context_words())
+        late.rows = KeptRow(late.rows, generation)
+        outputs = [right.encode_packet(packet) for packet in packets]
+        late_outputs = [late.encode_packet(packet) for packet in packets]
+        if right.stats["reinits"] == 1 and outputs != late_outputs:
+            break
+    else:
+        raise SystemExit("no stale-row case for generation %d, %s, delay %d" % (generation, kind, delay))
+    writer.bind(channel, encoder)
+    for packet in packets:
+        writer.packet(packet, mode=mode)
+    writer.check()
+
+
 class Writer:
 
     def __init__(self, stream):
@@ -156,12 +235,26 @@ def main():
         writer.report("latency")
         writer.check()
 
+        # a reinitialization into the tag of a stale row, then a lookup of its key at once or a few bytes later
+        channel = 100
+        for generation in (0, 1, 128, 255):
+            for delay in (0, 1, 2, 3, 5):
+                stale_row_case(writer, rng, channel, generation, "ordinal", delay, "fast")
+                channel += 1
+        for generation in (0, 77):
+            for kind in ("ordinal", "node", "packet"):
+                for mode in ("fast", "random"):
+                    stale_row_case(writer, rng, channel, generation, kind, 0, mode)
+                    channel += 1
+        stale_cases = channel - 100
+
         stream.write("finish\n")
 
     reinits = sum(e.stats["reinits"] for e in writer.encoders.values())
     pointer_reads = sum(e.stats["pointer_reads"] for e in writer.encoders.values())
     print("%d input bytes, %d dictionary restarts, %d reads at the write pointer"
           % (writer.bytes_total, reinits, pointer_reads))
+    print("%d reinitializations over a stale row, each with output that a late clear would change" % stale_cases)
 
 
 if __name__ == "__main__":
