@@ -467,6 +467,7 @@ module cmp_egress
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
+      out_last <= 1'b0;
       grant_pointer <= 3'd0;
       count_valid <= 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
@@ -478,6 +479,7 @@ module cmp_egress
         out_valid <= grant;
       end
       if (load && grant) begin
+        out_last <= grant_last;
         grant_pointer <= grant_lane + 3'd1;
         output_sequence[grant_lane] <= output_sequence[grant_lane] + 6'd1;
         output_bytes[grant_lane] <= grant_last ? 32'd0 : grant_sum;
@@ -497,7 +499,6 @@ module cmp_egress
       end
       out_keep <= grant_keep;
       out_channel <= packet_channel_entry[grant_lane][packet_read[grant_lane][1:0]];
-      out_last <= grant_last;
     end
     if (load && grant && grant_last) begin
       count_channel <= packet_channel_entry[grant_lane][packet_read[grant_lane][1:0]];

@@ -63,10 +63,12 @@ module lzjh_egress_arbiter
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       egr_valid <= 1'b0;
+      egr_last <= 1'b0;
       last_grant <= LANE_BITS'(LANES_PER_PARTITION - 1);
     end else begin
       egr_valid <= any_grant;
       if (any_grant) begin
+        egr_last <= word_last[grant_lane];
         last_grant <= grant_lane;
       end
     end
@@ -77,7 +79,6 @@ module lzjh_egress_arbiter
       egr_lane <= grant_lane;
       egr_data <= word_data[grant_lane];
       egr_keep <= word_keep[grant_lane];
-      egr_last <= word_last[grant_lane];
     end
   end
 
