@@ -76,6 +76,23 @@ An AXI4 master with 64-bit data, 32-bit addresses and a single ID (no ID
 signals). Every burst is INCR, 16 beats of 8 bytes, and never crosses a
 4 KB boundary. Every write strobe is set.
 
+Write data never wait for read data, and read data never wait for write
+data, so the memory may serve reads and writes one burst at a time in the
+order of their addresses. In an operation that unloads one channel and loads
+another, the read burst at context word ``16k`` is sent only after the last
+beat of the write burst at context word ``16k``, because the partition
+writes a loaded word only into a row whose old word it has already read.
+Later write bursts may come before or after that read burst.
+
+A write address may be sent before its data are ready, and write data may
+come before their address. ``m_axi_wvalid`` may fall between the beats of a
+burst. At most five write bursts have their address sent and their last
+beat not yet accepted, and at most two read bursts are outstanding.
+``m_axi_rready`` comes from a register. It is high after every cycle of an
+operation that loads in which the engine's two-beat read buffer is not left
+full, and low otherwise. The buffer fills only while all 8 credits of the
+load link are in use, and it drains without any further write beat.
+
 ==================  ===  =====  ==================================================
 port                dir  width  function
 ==================  ===  =====  ==================================================
@@ -214,12 +231,15 @@ ctl_end_state          out  32     encoder state of the channel that left
 =====================  ===  =====  ===============================================
 
 Credits start at 16 per lane on ``ing_``, 8 per lane on ``egr_``, and 8 on
-each context link, and the sender keeps the count. A shadow operation is
-one of: unload alone, load alone, clear alone, unload with load, or unload
-with clear. ``ctx_done`` follows its last SRAM write and its last unload
-word. A bind is sent only while the shadow holds the new channel's context
-and no shadow operation is under way. After ``ctl_end_valid`` the old slot
-is the shadow.
+each context link, and the sender keeps the count. A shadow operation is one
+of: unload alone, load alone, clear alone, unload with load, or unload with
+clear. ``ctx_done`` follows its last SRAM write and its last unload word. In
+an unload with load or clear, a row is written only after its old word has
+been read, and the reads go ahead of the writes as far as the unload credits
+allow. A load word for a row not yet read waits in the partition, and its
+credit returns after the row has been written. A bind is sent only while the
+shadow holds the new channel's context and no shadow operation is under way.
+After ``ctl_end_valid`` the old slot is the shadow.
 
 Resets
 ------

@@ -66,6 +66,7 @@ module cmp_context_mover
 
   localparam int BURSTS = CONTEXT_WORDS / BURST_BEATS;
   localparam int UNLOAD_DEPTH = CONTEXT_CREDITS;
+  localparam int UNLOAD_BITS = $clog2(UNLOAD_DEPTH);
 
   // operation
   logic                               active;
@@ -84,8 +85,9 @@ module cmp_context_mover
   // read side
   logic [4:0]                         ar_count;
   logic [4:0]                         r_burst_count;
+  logic                               ar_issue;
   logic [8:0]                         load_count;
-  logic [1:0][63:0]                   r_data;
+  logic [63:0]                        r_data [2];
   logic                               r_read;
   logic                               r_write;
   logic [1:0]                         r_count;
@@ -98,11 +100,12 @@ module cmp_context_mover
   // write side
   logic [PARTITIONS-1:0]              unload_valid;
   logic [PARTITIONS-1:0][63:0]        unload_data;
-  logic [UNLOAD_DEPTH-1:0][63:0]      w_data;
-  logic [$clog2(UNLOAD_DEPTH)-1:0]    w_read;
-  logic [$clog2(UNLOAD_DEPTH)-1:0]    w_write;
-  logic [$clog2(UNLOAD_DEPTH):0]      w_count;
+  logic [63:0]                        w_data [UNLOAD_DEPTH];
+  logic [UNLOAD_BITS-1:0]             w_read;
+  logic [UNLOAD_BITS-1:0]             w_write;
+  logic [UNLOAD_BITS:0]               w_count;
   logic                               w_push;
+  logic                               w_empty;
   logic                               w_pop;
   logic [3:0]                         w_beat;
   logic [4:0]                         aw_count;
@@ -189,6 +192,12 @@ module cmp_context_mover
     end
   end
 
+  // In a turnaround a read burst goes out only after the last beat of the
+  // write burst of the same words. The shadow then has read every row that
+  // the burst loads, so read data never waits for write data.
+  assign ar_issue = !m_axi_arvalid && active && loading && (ar_count != 5'(BURSTS)) && ((ar_count - r_burst_count) < 5'd2)
+                  && (!unloading || (ar_count < w_burst_count));
+
   // read addresses, two bursts ahead at most
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -203,7 +212,7 @@ module cmp_context_mover
       end else begin
         if (m_axi_arvalid && m_axi_arready) begin
           m_axi_arvalid <= 1'b0;
-        end else if (!m_axi_arvalid && active && loading && (ar_count != 5'(BURSTS)) && ((ar_count - r_burst_count) < 5'd2)) begin
+        end else if (ar_issue) begin
           m_axi_arvalid <= 1'b1;
           m_axi_araddr <= {base, load_channel, ar_count, 7'd0};
           ar_count <= ar_count + 5'd1;
@@ -218,12 +227,21 @@ module cmp_context_mover
   // read data, through a two-entry buffer to the load link
   assign r_push = m_axi_rvalid && m_axi_rready;
   assign r_pop = (r_count != 2'd0) && (load_credit[partition] != 4'd0);
-  assign r_count_next = r_count + {1'b0, r_push} - {1'b0, r_pop};
+  assign r_count_next = r_count + 2'(r_push) - 2'(r_pop);
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_read_entry
+    logic [63:0] word;
+
+    always_ff @(posedge clk) begin
+      if (r_push && (r_write == 1'(entry))) begin
+        word <= m_axi_rdata;
+      end
+    end
+
+    assign r_data[entry] = word;
+  end
 
   always_ff @(posedge clk) begin
-    if (r_push) begin
-      r_data[r_write] <= m_axi_rdata;
-    end
     if (r_pop) begin
       ctx_load_data <= r_data[r_read];
     end
@@ -231,8 +249,8 @@ module cmp_context_mover
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      r_read <= 1'b0;
-      r_write <= 1'b0;
+      r_read <= '0;
+      r_write <= '0;
       r_count <= '0;
       m_axi_rready <= 1'b0;
       ctx_load_valid <= '0;
@@ -264,7 +282,7 @@ module cmp_context_mover
     end
   end
 
-  // unload words, through a buffer deep enough for every credit
+  // unload words
   always_ff @(posedge clk) begin
     for (int index = 0; index < PARTITIONS; index++) begin
       if (ctx_unload_valid[index]) begin
@@ -274,14 +292,28 @@ module cmp_context_mover
   end
 
   assign w_push = unload_valid[partition];
-  assign w_pop = (w_count != '0) && (!m_axi_wvalid || m_axi_wready);
+
+  for (genvar entry = 0; entry < UNLOAD_DEPTH; entry++) begin : g_unload_entry
+    logic [63:0] word;
+
+    always_ff @(posedge clk) begin
+      if (w_push && (w_write == UNLOAD_BITS'(entry))) begin
+        word <= unload_data[partition];
+      end
+    end
+
+    assign w_data[entry] = word;
+  end
+
+  // A word that arrives at an empty buffer goes on to the write data in the
+  // same cycle, and its credit with it. The unload credit loop then takes 8
+  // cycles, so the link's 8 credits carry a word in every cycle.
+  assign w_empty = (w_count == '0);
+  assign w_pop = (w_push || !w_empty) && (!m_axi_wvalid || m_axi_wready);
 
   always_ff @(posedge clk) begin
-    if (w_push) begin
-      w_data[w_write] <= unload_data[partition];
-    end
     if (w_pop) begin
-      m_axi_wdata <= w_data[w_read];
+      m_axi_wdata <= w_empty ? unload_data[partition] : w_data[w_read];
     end
   end
 
@@ -297,9 +329,9 @@ module cmp_context_mover
       ctx_unload_credit <= '0;
     end else begin
       unload_valid <= ctx_unload_valid;
-      w_read <= w_read + {{($clog2(UNLOAD_DEPTH)-1){1'b0}}, w_pop};
-      w_write <= w_write + {{($clog2(UNLOAD_DEPTH)-1){1'b0}}, w_push};
-      w_count <= w_count + {{$clog2(UNLOAD_DEPTH){1'b0}}, w_push} - {{$clog2(UNLOAD_DEPTH){1'b0}}, w_pop};
+      w_read <= w_read + UNLOAD_BITS'(w_pop);
+      w_write <= w_write + UNLOAD_BITS'(w_push);
+      w_count <= w_count + (UNLOAD_BITS + 1)'(w_push) - (UNLOAD_BITS + 1)'(w_pop);
       ctx_unload_credit <= '0;
       if (w_pop) begin
         ctx_unload_credit[partition] <= 1'b1;
@@ -325,7 +357,9 @@ module cmp_context_mover
     end
   end
 
-  // write addresses, one burst ahead of the data at most
+  // Write addresses run up to five bursts ahead of the write data. A memory
+  // that serves bursts in the order of their addresses then takes the writes
+  // in groups, which gave the shortest turnaround on such a memory.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_axi_awvalid <= 1'b0;
@@ -341,7 +375,7 @@ module cmp_context_mover
       end else begin
         if (m_axi_awvalid && m_axi_awready) begin
           m_axi_awvalid <= 1'b0;
-        end else if (!m_axi_awvalid && active && unloading && (aw_count != 5'(BURSTS)) && ((aw_count - w_burst_count) < 5'd2)) begin
+        end else if (!m_axi_awvalid && active && unloading && (aw_count != 5'(BURSTS)) && ((aw_count - w_burst_count) < 5'd5)) begin
           m_axi_awvalid <= 1'b1;
           m_axi_awaddr <= {base, unload_channel, aw_count, 7'd0};
           aw_count <= aw_count + 5'd1;
@@ -398,8 +432,11 @@ module cmp_context_mover
     mover_unload_foreign : assert property (@(posedge clk) disable iff (!rst_n) unload_valid[index] |-> active && unloading && (partition == PARTITION_INDEX_BITS'(index)));
   end
 
-  mover_unload_overflow : assert property (@(posedge clk) disable iff (!rst_n) w_push |-> (w_count != ($clog2(UNLOAD_DEPTH)+1)'(UNLOAD_DEPTH)) || w_pop);
+  mover_unload_overflow : assert property (@(posedge clk) disable iff (!rst_n) w_push |-> (w_count != (UNLOAD_BITS + 1)'(UNLOAD_DEPTH)) || w_pop);
   mover_read_overflow : assert property (@(posedge clk) disable iff (!rst_n) r_push |-> (r_count != 2'd2));
+  mover_read_ready : assert property (@(posedge clk) disable iff (!rst_n) m_axi_rvalid && active && loading && (r_count != 2'd2) |-> m_axi_rready);
+  mover_write_order : assert property (@(posedge clk) disable iff (!rst_n) m_axi_arvalid && unloading |-> m_axi_araddr[11:7] < w_burst_count);
+  mover_read_last : assert property (@(posedge clk) disable iff (!rst_n) r_push |-> m_axi_rlast == ((load_count[3:0] + 4'(r_count)) == 4'd15));
   mover_unexpected_read : assert property (@(posedge clk) disable iff (!rst_n) m_axi_rvalid && m_axi_rready |-> active && loading);
   mover_unexpected_response : assert property (@(posedge clk) disable iff (!rst_n) b_push |-> active && unloading && (b_count != w_burst_count));
 `endif

@@ -29,27 +29,28 @@ module lzjh_shadow
 
   localparam int BUFFER_BITS = $clog2(CONTEXT_CREDITS);
   localparam int CREDIT_BITS = $clog2(CONTEXT_CREDITS + 1);
-  localparam logic [8:0] LAST_ROW = 9'd511;
 
   logic                   busy;
   logic                   draining;
   logic                   mode_unload;
   logic                   mode_load;
   logic                   mode_clear;
-  logic [8:0]             row;
-  logic                   phase;
+  logic [9:0]             read_row;
+  logic [9:0]             write_row;
   logic [CREDIT_BITS-1:0] unload_credits;
 
-  logic                   history_row;
-  logic                   word_start;
-  logic                   word_end;
   logic                   mode_write;
+  logic                   read_word_start;
+  logic                   write_word_end;
+  logic                   read_ready;
+  logic                   write_ready;
+  logic                   steps_finished;
   logic                   read_step;
   logic                   write_step;
-  logic                   step_ready;
   logic                   issue;
   logic                   reserve;
   logic                   pop;
+  logic [8:0]             step_row;
 
   logic [63:0]            buffer [CONTEXT_CREDITS];
   logic [BUFFER_BITS-1:0] write_pointer;
@@ -80,26 +81,23 @@ module lzjh_shadow
   logic [31:0]            unload_high;
 
   // step selection
-  assign history_row = ~row[8];
-  assign word_start = ~history_row | ~row[0];
-  assign word_end = ~history_row | row[0];
   assign mode_write = mode_load | mode_clear;
-  assign read_step = mode_unload & ~phase;
-  assign write_step = mode_write & (phase | ~mode_unload);
+  assign read_word_start = read_row[8] | ~read_row[0];
+  assign write_word_end = write_row[8] | write_row[0];
 
-  always_comb begin
-    if (read_step) begin
-      step_ready = ~word_start | (unload_credits != '0);
-    end else if (write_step) begin
-      step_ready = mode_clear | (buffer_count != '0);
-    end else begin
-      step_ready = 1'b0;
-    end
-  end
+  // A row is written only after its old word has been read. Reads go first,
+  // as far as the unload credits allow, and writes take the other cycles.
+  assign read_ready = mode_unload & ~read_row[9] & (~read_word_start | (unload_credits != '0));
+  assign write_ready = mode_write & ~write_row[9] & (mode_clear | (buffer_count != '0))
+                     & (~mode_unload | (write_row < read_row));
+  assign steps_finished = (~mode_unload | read_row[9]) & (~mode_write | write_row[9]);
 
-  assign issue = busy & ~draining & step_ready;
-  assign reserve = issue & read_step & word_start;
-  assign pop = issue & write_step & mode_load & word_end;
+  assign read_step = busy & ~draining & read_ready;
+  assign write_step = busy & ~draining & write_ready & ~read_ready;
+  assign issue = read_step | write_step;
+  assign reserve = read_step & read_word_start;
+  assign pop = write_step & mode_load & write_word_end;
+  assign step_row = write_step ? write_row[8:0] : read_row[8:0];
 
   // sequencer
   always_ff @(posedge clk or negedge rst_n) begin
@@ -109,8 +107,8 @@ module lzjh_shadow
       mode_unload <= 1'b0;
       mode_load <= 1'b0;
       mode_clear <= 1'b0;
-      row <= '0;
-      phase <= 1'b0;
+      read_row <= '0;
+      write_row <= '0;
       done <= 1'b0;
     end else begin
       done <= 1'b0;
@@ -120,8 +118,8 @@ module lzjh_shadow
           mode_unload <= cmd_unload;
           mode_load <= cmd_load;
           mode_clear <= cmd_clear;
-          row <= '0;
-          phase <= 1'b0;
+          read_row <= '0;
+          write_row <= '0;
         end
       end else if (draining) begin
         if (!request_valid && !read_2 && !read_3) begin
@@ -129,15 +127,15 @@ module lzjh_shadow
           draining <= 1'b0;
           done <= 1'b1;
         end
-      end else if (issue) begin
-        if (read_step && mode_write) begin
-          phase <= 1'b1;
-        end else begin
-          phase <= 1'b0;
-          row <= row + 9'd1;
-          if (row == LAST_ROW) begin
-            draining <= 1'b1;
-          end
+      end else begin
+        if (read_step) begin
+          read_row <= read_row + 10'd1;
+        end
+        if (write_step) begin
+          write_row <= write_row + 10'd1;
+        end
+        if (steps_finished) begin
+          draining <= 1'b1;
         end
       end
     end
@@ -194,7 +192,7 @@ module lzjh_shadow
   // request register
   always_comb begin
     write_word = head;
-    if (history_row && row[0]) begin
+    if (!write_row[8] && write_row[0]) begin
       write_word[31:0] = head[63:32];
     end
     if (mode_clear) begin
@@ -212,15 +210,15 @@ module lzjh_shadow
       request_valid <= issue;
       if (issue) begin
         request_write <= write_step;
-        request_trie <= row[8];
-        request_address <= row[7:0];
+        request_trie <= step_row[8];
+        request_address <= step_row[7:0];
       end
     end
   end
 
   clock_gate u_request_gate (
     .clk       (clk),
-    .enable    (issue & write_step),
+    .enable    (write_step),
     .test_mode (test_mode),
     .gated_clk (request_clk)
   );
