@@ -10,7 +10,7 @@ PYTHON ?= python3
 
 RTL_FILES := $(shell $(PYTHON) scripts/rtl_files.py designs/langholm_cmp.json)
 PARTITION_RTL_FILES := $(shell $(PYTHON) scripts/rtl_files.py designs/lzjh_partition.json)
-UNIT_TESTS := lane partition top egress registers
+UNIT_TESTS := lane-test partition-test top-smoke egress-test registers-test
 
 .PHONY: all
 all: lint model-test unit-test bench
@@ -20,6 +20,9 @@ include model/model.mk
 include model/murphi/murphi.mk
 include tb/bench.mk
 include flow/flow.mk
+include scripts/layout_rules.mk
+include scripts/flat.mk
+include tests/gate/gate.mk
 
 # lint
 LINT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -38,30 +41,36 @@ lint:
 # unit benches
 .PHONY: unit-test
 unit-test:
-	for unit in $(UNIT_TESTS); do $(MAKE) --no-print-directory -f tests/unit/$$unit/$$unit.mk $$unit-test || exit 1; done
+	for target in $(UNIT_TESTS); do $(MAKE) --no-print-directory -f tests/unit/$${target%-*}/$${target%-*}.mk $$target || exit 1; done
 
-# placed setup slack of both levels, against the open items
+# routed timing and router violations of both levels, against the open items
+ROUTED_TIMING := $(foreach level,$(LEVELS),$(FLOW_BUILD)/$(level)/routed_timing.rpt)
 .PHONY: check-slack
-check-slack: $(PLACED_DEF_lzjh_partition) $(PLACED_DEF_langholm_cmp)
-	$(PYTHON) scripts/check_placed_slack.py signoff/pending $(FLOW_BUILD)/lzjh_partition/place_timing.rpt $(FLOW_BUILD)/langholm_cmp/place_timing.rpt
+check-slack: $(ROUTED_TIMING)
+	$(PYTHON) scripts/check_slack.py signoff/pending $(ROUTED_TIMING)
 
 # sign-off: functional checks in CI, early checks on the placed levels, the whole run outside CI
 .PHONY: signoff-function signoff-early signoff
 signoff-function:
-	signoff run signoff/langholm_cmp.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/function
+	signoff run signoff/langholm_cmp.toml --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff/function
 
 signoff-early: $(PLACED_DEF_lzjh_partition) $(PLACED_DEF_langholm_cmp)
 	signoff run signoff/lzjh_partition.toml --early $(PLACED_DEF_lzjh_partition)
 	signoff run signoff/langholm_cmp.toml --early $(PLACED_DEF_langholm_cmp)
 
-signoff:
-	signoff run signoff/lzjh_partition.toml
-	signoff run signoff/langholm_cmp.toml
+signoff: final abstract
+	status=0; \
+	  signoff run signoff/lzjh_partition.toml || status=1; \
+	  signoff run signoff/langholm_cmp.toml || status=1; \
+	  $(MAKE) --no-print-directory -k check-layout-rules scan-test reset-test flat-timing flat-clock utilization || status=1; \
+	  exit $$status
 
 .PHONY: ci
-ci: lint model-test signoff-function place check-slack signoff-early check-floorplan eqcheck
+ci: lint model-test signoff-function place final check-slack signoff-early check-floorplan equivalence \
+  check-layout-rules check-layout-rules-bad scan-test scan-test-bad reset-test reset-test-bad \
+  flat-timing flat-clock utilization flat-checks-bad
 
-# committed pictures, reduced from the flow's
+# committed pictures of the routed levels, reduced from the flow's
 .PHONY: doc-pictures
 doc-pictures: pictures
-	for level in $(LEVELS); do convert $(FLOW_BUILD)/$$level/place.png -resize 480x480 -colors 64 doc/$${level}_placed.png; done
+	for level in $(LEVELS); do convert $(FLOW_BUILD)/$$level/final.png -resize 480x480 -colors 64 doc/$${level}_routed.png; done

@@ -9,11 +9,13 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+SRAM_GDS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 SRAM_SLOW_LIBS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 STDCELL_SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-# the scripts that the layout stages run; those that only read a placed level are left out
-FLOW_SCRIPTS := $(filter-out flow/scripts/equivalence_netlist.tcl flow/scripts/picture.tcl,$(wildcard flow/scripts/*.tcl))
+# the scripts that a level's layout stages run: those that its settings name, and those that they source
+SCRIPT_REFERENCES = $(sort $(patsubst %,flow/scripts/%,$(notdir $(shell grep -ho '[a-z_]*\.tcl' $(1)))))
+FLOW_SCRIPTS_OF = $(call SCRIPT_REFERENCES,$(call SCRIPT_REFERENCES,flow/$(1)/config.mk) flow/$(1)/config.mk)
 
 .PHONY: FORCE
 FORCE:
@@ -55,9 +57,9 @@ SRAM_FAST_LIBS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1
 SRAM_TYP_LIBS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 FLOW_RESULTS = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 FLOW_ENV = ROOT=$(ROOT) FLOW_SCRIPTS=$(ROOT)/flow/scripts LANGHOLM_FLOW=1 \
-	SRAM_LEFS="$(SRAM_LEFS)" SRAM_SLOW_LIBS="$(SRAM_SLOW_LIBS)" SRAM_FAST_LIBS="$(SRAM_FAST_LIBS)" SRAM_TYP_LIBS="$(SRAM_TYP_LIBS)" \
-	PARTITION_VIEWS=$(abspath $(FLOW_BUILD))/lzjh_partition/abstract
-FLOW_STAGE = $(FLOW_ENV) $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(abspath $(FLOW_BUILD))/$(1)
+	SRAM_LEFS="$(SRAM_LEFS)" SRAM_GDS="$(SRAM_GDS)" SRAM_SLOW_LIBS="$(SRAM_SLOW_LIBS)" SRAM_FAST_LIBS="$(SRAM_FAST_LIBS)" SRAM_TYP_LIBS="$(SRAM_TYP_LIBS)" \
+	PARTITION_VIEWS=$(abspath $(FLOW_BUILD))/lzjh_partition/abstract PARTITION_GDS=$(abspath $(FLOW_BUILD))/lzjh_partition/final.gds
+FLOW_STAGE = flock $(abspath $(FLOW_BUILD))/$(1).lock env $(FLOW_ENV) $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(abspath $(FLOW_BUILD))/$(1)
 
 # the top is floorplanned around the partition's abstract
 FLOORPLAN_INPUTS_lzjh_partition :=
@@ -68,7 +70,7 @@ FLOORPLAN_INPUTS_langholm_cmp := $(FLOW_BUILD)/lzjh_partition/abstract/lzjh_part
 
 .SECONDEXPANSION:
 $(FLOW_BUILD)/%/floorplan.sum: $(FLOW_BUILD)/%/synth.v $$(FLOORPLAN_INPUTS_$$*) FORCE
-	$(call checksums,,flow/$*/config.mk constraints/$*/func.sdc $(FLOW_SCRIPTS))
+	$(call checksums,,flow/$*/config.mk constraints/$*/func.sdc $(call FLOW_SCRIPTS_OF,$*))
 
 $(FLOW_BUILD)/%/floorplan.odb: $(FLOW_BUILD)/%/floorplan.sum
 	mkdir -p $(call FLOW_RESULTS,$*)
@@ -79,12 +81,61 @@ $(FLOW_BUILD)/%/floorplan.odb: $(FLOW_BUILD)/%/floorplan.sum
 	cp $(call FLOW_RESULTS,$*)/2_floorplan.odb $@
 
 $(FLOW_BUILD)/%/place.sum: $(FLOW_BUILD)/%/floorplan.odb FORCE
-	$(call checksums,,flow/$*/config.mk constraints/$*/func.sdc $(FLOW_SCRIPTS))
+	$(call checksums,,flow/$*/config.mk constraints/$*/func.sdc $(call FLOW_SCRIPTS_OF,$*))
 
 $(FLOW_BUILD)/%/place.odb: $(FLOW_BUILD)/%/place.sum
 	$(call FLOW_STAGE,$*) do-place do-3_6_place_repair_timing > $(FLOW_BUILD)/$*/place.log 2>&1
 	cp $(call FLOW_RESULTS,$*)/3_6_place_repair_timing.odb $@
 	cp $(call FLOW_RESULTS,$*)/3_place.sdc $(FLOW_BUILD)/$*/place.sdc
+
+# clock tree, global and detailed routing, fill and the final views
+$(FLOW_BUILD)/%/cts.sum: $(FLOW_BUILD)/%/place.odb FORCE
+	$(call checksums,,flow/$*/config.mk constraints/$*/func.sdc $(call FLOW_SCRIPTS_OF,$*))
+
+$(FLOW_BUILD)/%/cts.odb: $(FLOW_BUILD)/%/cts.sum
+	rm -f $(call FLOW_RESULTS,$*)/[4-6]_* $(call FLOW_RESULTS,$*)/3_place.*
+	cp $(FLOW_BUILD)/$*/place.odb $(call FLOW_RESULTS,$*)/3_place.odb
+	cp $(FLOW_BUILD)/$*/place.sdc $(call FLOW_RESULTS,$*)/3_place.sdc
+	$(call FLOW_STAGE,$*) do-cts > $(FLOW_BUILD)/$*/cts.log 2>&1
+	cp $(call FLOW_RESULTS,$*)/4_cts.odb $@
+
+$(FLOW_BUILD)/%/grt.odb: $(FLOW_BUILD)/%/cts.odb
+	rm -f $(call FLOW_RESULTS,$*)/5_* $(call FLOW_RESULTS,$*)/6_*
+	$(call FLOW_STAGE,$*) do-grt > $(FLOW_BUILD)/$*/grt.log 2>&1
+	cp $(call FLOW_RESULTS,$*)/5_1_grt.odb $@
+
+$(FLOW_BUILD)/%/route.odb: $(FLOW_BUILD)/%/grt.odb
+	rm -f $(call FLOW_RESULTS,$*)/5_2_* $(call FLOW_RESULTS,$*)/5_3_* $(call FLOW_RESULTS,$*)/5_route.* $(call FLOW_RESULTS,$*)/6_*
+	$(call FLOW_STAGE,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(FLOW_BUILD)/$*/route.log 2>&1
+	cp $(call FLOW_RESULTS,$*)/5_route.odb $@
+
+$(FLOW_BUILD)/%/final.odb $(FLOW_BUILD)/%/final.def $(FLOW_BUILD)/%/final.v $(FLOW_BUILD)/%/final.spef $(FLOW_BUILD)/%/final.gds &: $(FLOW_BUILD)/%/route.odb
+	rm -f $(call FLOW_RESULTS,$*)/6_*
+	$(call FLOW_STAGE,$*) do-finish > $(FLOW_BUILD)/$*/final.log 2>&1
+	$(call FLOW_STAGE,$*) do-gds > $(FLOW_BUILD)/$*/gds.log 2>&1
+	for view in odb def v spef gds; do cp $(call FLOW_RESULTS,$*)/6_final.$$view $(FLOW_BUILD)/$*/final.$$view; done
+
+# routed timing, setup at the slow corner and hold at the fast one, each in a session of its own,
+# and the detailed router's last violation count
+ROUTED_LIBS_slow = $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS) $(ABSTRACT_LIBS_$(1))
+ROUTED_LIBS_fast = $(STDCELL_LIB_fast) $(SRAM_FAST_LIBS) $(if $(ABSTRACT_LIBS_$(1)),$(ABSTRACT)/lzjh_partition_fast.lib)
+$(FLOW_BUILD)/%/routed_timing.rpt: $(FLOW_BUILD)/%/final.def
+	echo "level $*, routed, setup at the slow corner, hold at the fast corner, 5% derate" > $@.new
+	for corner in slow fast; do \
+	  check=$$([ $$corner = slow ] && echo setup || echo hold); \
+	  libs="$$([ $$corner = slow ] && echo '$(call ROUTED_LIBS_slow,$*)' || echo '$(call ROUTED_LIBS_fast,$*)')"; \
+	  $(FLOW_ENV) LIBS="$$libs" CHECK=$$check STAGE_DB=$(abspath $(FLOW_BUILD))/$*/final.odb \
+	  STAGE_SDC=$(ROOT)/constraints/$*/func.sdc STAGE_SPEF=$(abspath $(FLOW_BUILD))/$*/final.spef REPORT=$(abspath $@).new \
+	  $(PNR_SCRIPT) flow/scripts/report_routed.tcl > $(FLOW_BUILD)/$*/routed_$$check.log 2>&1 || exit 1; \
+	done
+	echo "drc $$(grep -c 'violation type' $(FLOW_BUILD)/$*/reports/ihp-sg13g2/$*/base/5_route_drc.rpt || true)" >> $@.new
+	mv $@.new $@
+
+.PHONY: route final $(addprefix route-,$(LEVELS)) $(addprefix final-,$(LEVELS))
+route: $(addprefix route-,$(LEVELS))
+final: $(addprefix final-,$(LEVELS))
+$(addprefix route-,$(LEVELS)): route-%: $(FLOW_BUILD)/%/route.odb
+$(addprefix final-,$(LEVELS)): final-%: $(FLOW_BUILD)/%/final.def
 
 # placed DEF, timing at the slow corner and utilization
 $(FLOW_BUILD)/%/place.def: $(FLOW_BUILD)/%/place.odb
@@ -97,7 +148,8 @@ $(FLOW_BUILD)/%/place.def: $(FLOW_BUILD)/%/place.odb
 ABSTRACT_LEFS_langholm_cmp := $(FLOW_BUILD)/lzjh_partition/abstract/lzjh_partition.lef
 ABSTRACT_LIBS_langholm_cmp := $(FLOW_BUILD)/lzjh_partition/abstract/lzjh_partition_slow.lib
 
-# partition abstract: LEF with TopMetal1 open between the straps, and a timing view per corner
+# partition abstract of the routed partition: LEF with TopMetal1 open between the straps, and a
+# timing view per corner
 ABSTRACT := $(FLOW_BUILD)/lzjh_partition/abstract
 #
 # Each corner's view is written in a session of its own, from the constraints without their
@@ -105,11 +157,12 @@ ABSTRACT := $(FLOW_BUILD)/lzjh_partition/abstract
 STDCELL_LIB_slow := $(STDCELL_SLOW_LIB)
 STDCELL_LIB_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 STDCELL_LIB_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-$(ABSTRACT)/lzjh_partition.lef $(ABSTRACT)/lzjh_partition_slow.lib $(ABSTRACT)/lzjh_partition_typ.lib $(ABSTRACT)/lzjh_partition_fast.lib &: $(FLOW_BUILD)/lzjh_partition/place.odb
+$(ABSTRACT)/lzjh_partition.lef $(ABSTRACT)/lzjh_partition_slow.lib $(ABSTRACT)/lzjh_partition_typ.lib $(ABSTRACT)/lzjh_partition_fast.lib &: $(FLOW_BUILD)/lzjh_partition/final.odb
 	mkdir -p $(ABSTRACT)
 	grep -v '^set_driving_cell' constraints/lzjh_partition/func.sdc > $(ABSTRACT)/views.sdc
 	for corner in slow typ fast; do \
 	  $(FLOW_ENV) CORNER=$$corner STAGE_DB=$(abspath $<) STAGE_SDC=$(abspath $(ABSTRACT))/views.sdc \
+	  STAGE_SPEF=$(abspath $(FLOW_BUILD))/lzjh_partition/final.spef \
 	  STDCELL_LIB=$$(case $$corner in slow) echo $(STDCELL_LIB_slow);; typ) echo $(STDCELL_LIB_typ);; fast) echo $(STDCELL_LIB_fast);; esac) \
 	  VIEWS=$(abspath $(ABSTRACT)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PNR_SCRIPT) flow/scripts/abstract.tcl > $(ABSTRACT)/$$corner.log 2>&1 || exit 1; \
@@ -140,38 +193,37 @@ $(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%: $(FLOW_BUILD)/%/plac
 	LEVEL=$* DEF=$(abspath $<) CONFIG=flow/$*/config.mk LEFS="$(CHECK_LEFS) $(CHECK_LEFS_$*)" PENDING=signoff/pending \
 	$(PNR_SCRIPT) scripts/check_floorplan.tcl
 
-# equivalence of the placed netlist of each level with the RTL
+# equivalence of the routed netlist of each level with the RTL
 #
 # The partition is a black box at the top, and the SRAMs are compared at their pins. The check
 # runs in the level's folder with its inputs in in/, by the folder's real path, with scan_en held
 # low and the scan outputs taken off both sides. Only a proof passes.
-EQCHECK_BUILD := $(BUILD)/eqcheck
-EQCHECK_LIBS := $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
-EQCHECK_RESETS_lzjh_partition := rst_n 0
-EQCHECK_RESETS_langholm_cmp := rst_n 0 s_axil_aresetn 0
-EQCHECK_WALL := 2400
+EQUIVALENCE_BUILD := $(BUILD)/equivalence
+EQUIVALENCE_LIBS := $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
+EQUIVALENCE_RESETS_lzjh_partition := rst_n 0
+EQUIVALENCE_RESETS_langholm_cmp := rst_n 0 s_axil_aresetn 0
+EQUIVALENCE_WALL := 2400
 
-$(EQCHECK_BUILD)/%/pass: $(FLOW_BUILD)/%/place.odb
+$(EQUIVALENCE_BUILD)/%/pass: $(FLOW_BUILD)/%/final.odb
 	rm -rf $(dir $@)
 	mkdir -p $(dir $@)in
-	$(EQCHECK_REF) --top $* $(addprefix $(EQCHECK_REF_LIB) ,$(EQCHECK_LIBS)) \
-	  $(addprefix $(EQCHECK_REF_BLACKBOX) ,$(SYNTH_BLACKBOXES_$*)) $(EQCHECK_REF_REMOVE) scan_out \
-	  --findings $(dir $@)in/findings.txt -o $(dir $@)in/ref.v $(SYNTH_RTL_$*) > $(dir $@)reference.log 2>&1
+	$(call EQUIVALENCE_REFERENCE,$*,$(EQUIVALENCE_LIBS),$(SYNTH_BLACKBOXES_$*),$(dir $@)in/findings.txt,$(dir $@)in/ref.v,$(SYNTH_RTL_$*)) \
+	  > $(dir $@)reference.log 2>&1
 	STAGE_DB=$(abspath $<) NETLIST=$(abspath $(dir $@))/in/net.v \
 	  $(PNR_SCRIPT) flow/scripts/equivalence_netlist.tcl > $(dir $@)netlist.log 2>&1
 	cp -r $(FLOW_BUILD)/$*/stages $(dir $@)in/stages
-	$(EQCHECK_JOB) $* core_clk "$(EQCHECK_RESETS_$*)" "scan_en 0" $(EQCHECK_WALL) $(TOOL_THREADS) $(EQCHECK_LIBS) > $(dir $@)job.yaml
-	cd -P $(dir $@) && /usr/bin/time -f "%e s" -o wall.txt $(EQCHECK) --config job.yaml > run.log 2>&1
+	$(EQUIVALENCE_JOB) $* core_clk "$(EQUIVALENCE_RESETS_$*)" "scan_en 0" $(EQUIVALENCE_WALL) $(TOOL_THREADS) $(EQUIVALENCE_LIBS) > $(dir $@)job.yaml
+	cd -P $(dir $@) && /usr/bin/time -f "%e s" -o wall.txt $(EQUIVALENCE_PROOF) job.yaml > run.log 2>&1
 	touch $@
 
-.PHONY: eqcheck $(addprefix eqcheck-,$(LEVELS))
-eqcheck: $(addprefix eqcheck-,$(LEVELS))
-$(addprefix eqcheck-,$(LEVELS)): eqcheck-%: $(EQCHECK_BUILD)/%/pass
+.PHONY: equivalence $(addprefix equivalence-,$(LEVELS))
+equivalence: $(addprefix equivalence-,$(LEVELS))
+$(addprefix equivalence-,$(LEVELS)): equivalence-%: $(EQUIVALENCE_BUILD)/%/pass
 
-# pictures of the placed levels
-$(FLOW_BUILD)/%/place.png: $(FLOW_BUILD)/%/place.def flow/scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen LEFS="$(CHECK_LEFS) $(CHECK_LEFS_$*)" DEF=$(abspath $<) IMAGE=$(abspath $@) \
-	$(OPENROAD_SCRIPT) flow/scripts/picture.tcl > $(FLOW_BUILD)/$*/picture.log 2>&1
+# pictures of the placed and routed levels
+$(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.def flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(CHECK_LEFS) $(CHECK_LEFS_$(firstword $(subst /, ,$*)))" DEF=$(abspath $<) IMAGE=$(abspath $@) \
+	$(OPENROAD_SCRIPT) flow/scripts/picture.tcl > $(FLOW_BUILD)/$*_picture.log 2>&1
 
 .PHONY: pictures
-pictures: $(foreach level,$(LEVELS),$(FLOW_BUILD)/$(level)/place.png)
+pictures: $(foreach level,$(LEVELS),$(FLOW_BUILD)/$(level)/final.png)

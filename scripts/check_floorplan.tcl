@@ -108,8 +108,12 @@ foreach inst [$block getInsts] {
     }
     set region_area [expr {$region_area - double([$box dx]) * [$box dy]}]
     set macro_area [expr {$macro_area - double([$box dx]) * [$box dy]}]
-  } elseif {$level eq "lzjh_partition" && $orientation ne "MX"} {
-    fail macros "$name is placed $orientation; its pins must face north to the lanes (MX)"
+  } elseif {$level eq "lzjh_partition"} {
+    # south rows face north (MX), the north row faces south (R0)
+    set north_row [expr {[$box yMin] > [$die dy] / 2}]
+    if {$orientation ne [expr {$north_row ? "R0" : "MX"}]} {
+      fail macros "$name is placed $orientation; its pins must face the lane logic"
+    }
   }
   if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
     fail macros "$name is not fixed"
@@ -185,10 +189,8 @@ foreach bterm [$block getBTerms] {
   set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
   if {$level eq "lzjh_partition"} {
-    set north [expr {$y > $side_y - 1.0 && $x > $side_x - 300.0}]
-    set east [expr {$x > $side_x - 1.0 && $y > $side_y - 300.0}]
-    if {!$north && !$east} {
-      fail pins "$name at ($x, $y) is outside the northeast pin corner"
+    if {$x < $side_x - 1.0} {
+      fail pins "$name at ($x, $y) is off the east edge"
     }
     continue
   }
@@ -196,15 +198,12 @@ foreach bterm [$block getBTerms] {
   set p [um [$partition getWidth]]
   set q [um [$partition getHeight]]
   set half [expr {$side_x / 2.0}]
-  set channel_west [expr {$side_x - $p - 28.8}]
-  set south_arm_west [um [[[$block findInst u_partition2] getBBox] xMin]]
-  # The context and AXI4-Lite pins run east along the south edge from u_partition2's west edge,
-  # as they do not fit between x = p and S on TopMetal1 once the partitions' straps are avoided.
+  # ingress in the lowest channel on the west edge; everything but egress on the south edge
+  # between u_partition2 and u_partition3
   switch -glob $name {
-    in_* { set ok [expr {$x < 1.0 && $y < $q + ($side_y - 3.0 * $q) / 2.0}] }
+    in_* { set ok [expr {$x < 1.0 && $y > $q && $y < $q + ($side_y - 3.0 * $q) / 2.0}] }
     out_* { set ok [expr {($x > $half - 1.1 && $x < $half && $y >= $half) || ($y > $half - 1.1 && $y < $half && $x >= $half)}] }
-    m_axi_* - s_axil_* { set ok [expr {$y < 2.0 && $x >= $south_arm_west}] }
-    default { set ok [expr {$y < 1.0 && $x > $channel_west && $x < $channel_west + 28.8}] }
+    default { set ok [expr {$y < 1.0 && $x > $p && $x < $side_x - $p}] }
   }
   if {!$ok} {
     fail pins "$name at ($x, $y) is off its edge"

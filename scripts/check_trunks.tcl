@@ -1,7 +1,8 @@
-# Clock trunks lie on Metal4 and Metal5 but for pin access, which is a connected piece of Metal1
-# to Metal3 that touches a pin of the net and holds at most 2 um of wire. That is one period of
-# the reserved-track pattern (four Metal4 pitches, 1.92 um), within which a pin under a supply
-# strap reaches a free Metal4 track.
+# clock trunks on Metal4 and Metal5, but for pin access
+#
+# Pin access is a connected piece of Metal1 to Metal3 that touches a pin of the net and holds at
+# most 3 um of wire: a via stack and the jog from a pin under a supply strap to the nearest free
+# Metal4 track, at most a strap's width and one period of the reserved pattern (0.96 + 1.92 um).
 set level $::env(LEVEL)
 foreach lef $::env(LEFS) {
   read_lef $lef
@@ -9,7 +10,7 @@ foreach lef $::env(LEFS) {
 read_def $::env(DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set stub_limit [expr {round(2.0 * $dbu)}]
+set stub_limit [expr {round(3.0 * $dbu)}]
 
 proc um {value} {
   global dbu

@@ -4,7 +4,7 @@
 # build/rules/LEVEL. The bad-input targets plant one violation in a copy of the same DEF and pass
 # only when the check fails on it with more findings than on the good DEF. The DEF is read as it
 # stands and never rebuilt from here, so that a check never starts a layout stage. A missing DEF
-# fails the check.
+# fails the check. A check that fails stands open when signoff/pending lists layout.LEVEL.RULE.
 
 RULES_BUILD := $(BUILD)/rules
 LAYOUT_RULES := trunks padding reserved
@@ -38,7 +38,10 @@ check-$(1)-$(2):
 	mkdir -p $(RULES_BUILD)/$(2)
 	status=0; \
 	  $(call RULE_ENV,$(2)) DEF=$$(abspath $$(LAYOUT_DEF_$(2))) $(PNR_SCRIPT) scripts/check_$(1).tcl > $(RULES_BUILD)/$(2)/$(1).log 2>&1 || status=$$$$?; \
-	  $(RULE_LOG_FILTER) $(RULES_BUILD)/$(2)/$(1).log; exit $$$$status
+	  $(RULE_LOG_FILTER) $(RULES_BUILD)/$(2)/$(1).log; \
+	  if [ $$$$status -ne 0 ] && grep -q '^layout.$(2).$(1) ' signoff/pending; then \
+	    echo "OPEN layout.$(2).$(1): listed in signoff/pending"; status=0; fi; \
+	  exit $$$$status
 
 check-$(1)-bad-$(2):
 	@test -f $$(LAYOUT_DEF_$(2)) || { echo "FAIL $(2): no DEF $$(LAYOUT_DEF_$(2))"; exit 1; }

@@ -38,6 +38,11 @@ what = "constant_output"
 names = ["m_axi_awlen*", "m_axi_awsize*", "m_axi_awburst*", "m_axi_arlen*", "m_axi_arsize*", "m_axi_arburst*", "m_axi_wstrb*", "s_axil_bresp*", "s_axil_rresp*"]
 reason = "every context burst is 16 beats of 8 bytes, INCR, with all strobes, and every register access is OKAY"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the register clock's flops to core_clk's, inserted at stitching"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

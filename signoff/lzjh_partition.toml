@@ -36,6 +36,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["ctl_bind_state[31]", "ing_keep[0]"]
+reason = "the encoder state word's top bit is reserved, and a link transfer always holds its first byte, so its first byte-valid bit is always 1"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

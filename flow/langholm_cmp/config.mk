@@ -20,17 +20,44 @@ export CORE_AREA = 0 0 3144.96 3144.96
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export LOAD_ADDITIONAL_FILES = 0
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
+export IO_PLACER_H = Metal3 Metal5
+export IO_PLACER_V = Metal2 Metal4
+# the ingress pins take every track of their channel
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_post_pdn.tcl
 export MACRO_PLACE_HALO = 5 5
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
 # placement
 export PLACE_DENSITY = 0.65
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/placing.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/padding.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/placing.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/placing.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/placing.tcl
 export TNS_END_PERCENT = 100
+
+# clock tree
+# The partitions' views carry their trees' latency, which the top's tree is balanced against.
+export CTS_ARGS = -max_skew 0.3
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/placing.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
+export SKIP_REPORT_METRICS = 1
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
+export ROUTING_ADJUSTMENTS = Metal2 0.5 Metal3 0.4 Metal4-TopMetal1 0.15
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_route.tcl
+export ROUTED_SETUP_MARGIN = 0.05
+export ROUTED_HOLD_MARGIN = 0.05
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# layout
+export ADDITIONAL_GDS = $(SRAM_GDS) $(PARTITION_GDS)

@@ -21,17 +21,43 @@ export CORE_AREA = 0.96 1.68 1310.40 1029.84
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export LOAD_ADDITIONAL_FILES = 0
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/partition_pins.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/partition_floorplan.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/partition_pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/reserved_supply.tcl
 export MACRO_PLACE_HALO = 5 5
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # placement
 export PLACE_DENSITY = 0.58
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/placing.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/padding.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/placing.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/placing.tcl
 export TNS_END_PERCENT = 100
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/placing.tcl
+
+# clock tree
+export CTS_ARGS = -max_skew 0.15
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/placing.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export SETUP_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.1
+export SKIP_REPORT_METRICS = 1
+
+# routing
+# The exits past the upper south SRAM row carry slot 0's buses on Metal2 and Metal4, so those
+# layers keep most of their capacity.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
+export ROUTING_ADJUSTMENTS = Metal2 0.2 Metal3 0.2 Metal4-Metal5 0.05
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_route.tcl
+export ROUTED_SETUP_MARGIN = 0.05
+export ROUTED_HOLD_MARGIN = 0.05
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# layout
+export ADDITIONAL_GDS = $(SRAM_GDS)

@@ -10,15 +10,19 @@ foreach library $::env(SRAM_[string toupper $corner]_LIBS) {
 }
 read_db $::env(STAGE_DB)
 unset -nocomplain ::env(LANGHOLM_FLOW)
+
+# routed timing, with the clock tree's latency in the view
+set ::clock_tree_built 1
 read_sdc $::env(STAGE_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(STAGE_SPEF)
 write_timing_model -library_name lzjh_partition_$corner $::env(VIEWS)/lzjh_partition_$corner.lib
 
 # LEF
 #
-# It is written once, with the slow corner. The partition routes its signals on Metal1 to Metal5, so those layers are blocked whole. TopMetal1
-# holds only the supply straps, which are pins, and stays open between them for the top's wires.
+# It is written once, with the slow corner. The partition routes its signals on Metal1 to Metal5,
+# so those layers are blocked whole. TopMetal1 holds only the supply straps, which are pins, and
+# stays open between them for the top's wires.
 if {$corner eq "slow"} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

@@ -18,9 +18,18 @@ proc symmetric_straps {length pitch spacing margin unit} {
   error "no symmetric strap pattern of pitch $pitch fits $length um"
 }
 
-# pdngen places a strap by its centre
+# pdngen places a strap by its centre, counted from the core's lower left corner, while the
+# pattern counts from the outline's
 proc add_symmetric_straps {grid layer width length pitch spacing margin unit} {
   lassign [symmetric_straps $length $pitch $spacing $margin $unit] pairs first
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  if {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "VERTICAL"} {
+    set origin [expr {([$core xMin] - [[$block getDieArea] xMin]) / double($dbu)}]
+  } else {
+    set origin [expr {([$core yMin] - [[$block getDieArea] yMin]) / double($dbu)}]
+  }
   add_pdn_stripe -grid $grid -layer $layer -width $width -pitch $pitch \
-    -spacing [expr {$spacing - $width}] -offset $first
+    -spacing [expr {$spacing - $width}] -offset [expr {$first - $origin}]
 }

@@ -1,6 +1,7 @@
 # one empty site beside scan flops, clock gates, gates of four or more inputs and 4:1 muxes
 #
-# The placement padding is no property of the database, so every placing step sources this file.
+# The placement padding is no property of the database, so every step that places cells sources
+# this file.
 set padded {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {

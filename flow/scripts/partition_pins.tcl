@@ -1,13 +1,11 @@
-# partition pins, grouped at the northeast corner
+# partition pins on the east edge
 #
-# The lane and control links (ing_, egr_, ctl_) leave on the east edge and the context links,
-# clock, reset and scan on the north edge, each within 300 um of the corner. Placed R0, MX, MY or
-# R180, the corner always faces the top's inner band or inner strip.
+# Every pin leaves on the east edge on Metal3, between the upper south SRAM row and the north row,
+# where the lane logic is. Placed R0 or MX in the west column and MY in the southeast corner, that
+# edge faces the top region between the partitions.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set width [expr {[[$block getDieArea] dx] / double($dbu)}]
 set height [expr {[[$block getDieArea] dy] / double($dbu)}]
-set reach 300.0
 
 proc port_names {patterns} {
   set names {}
@@ -19,11 +17,9 @@ proc port_names {patterns} {
   return $names
 }
 
-set east [port_names {ing_* egr_* ctl_*}]
-set north [port_names {core_clk rst_n test_mode scan_* ctx_*}]
-set_io_pin_constraint -region right:[expr {$height - $reach}]-$height -pin_names $east
-set_io_pin_constraint -region top:[expr {$width - $reach}]-$width -pin_names $north
-
+set low [expr {int(0.33 * $height)}]
+set high [expr {int(0.87 * $height)}]
+set_io_pin_constraint -region right:$low-$high -pin_names [port_names {*}]
 foreach bus {ing_data egr_data ctl_bind_state ctl_end_state ctx_load_data ctx_unload_data} {
   lappend groups -group_pins [port_names [list $bus*]]
 }

@@ -1,4 +1,4 @@
-# picture of a placed level, read from its DEF
+# picture of a placed or routed level, read from its DEF
 # Environment: LEFS, DEF, IMAGE.
 foreach lef $::env(LEFS) {
   read_lef $lef

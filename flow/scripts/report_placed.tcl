@@ -11,8 +11,7 @@ estimate_parasitics -placement
 
 set report [open $::env(REPORT) w]
 puts $report "level $::env(LEVEL), placed, slow corner, 5% derate, 0.2 ns setup uncertainty"
-puts $report "wns [format %.3f [sta::worst_slack -max]] ns"
-puts $report "tns [format %.3f [sta::total_negative_slack -max]] ns"
+puts $report "setup wns [format %.3f [sta::worst_slack -max]] ns tns [format %.3f [sta::total_negative_slack -max]] ns"
 close $report
 report_worst_slack -max
 report_tns

@@ -3,7 +3,9 @@
 # The scan flops are ordered in a serpentine over bands of 50 um and cut into as many chains as
 # there are scan_in ports. A partition chain runs from scan_in to the scan_out of the same index.
 # At the top, where each scan_in feeds a partition chain, the top's own flops are put between the
-# port and the partition. No chain ends on a synchronizer's first stage.
+# port and the partition. No chain ends on a synchronizer's first stage. Where a chain passes from
+# one clock to another, a lockup latch, open while the launching clock is low, holds the bit for
+# half a period.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {round(50.0 * $dbu)}]
@@ -41,6 +43,31 @@ proc output_net {inst} {
   return $net
 }
 
+# the net behind a port's buffer; a port that placement left unbuffered gets one
+proc buffered_input {net location} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm X] getNet]
+    }
+  }
+  return [port_buffer $net $location]
+}
+
+proc port_buffer {net location} {
+  set block [ord::get_db_block]
+  set name "scan_port_buffer_$::port_buffers"
+  incr ::port_buffers
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $block "${name}_x"]
+  [$buffer findITerm X] connect $output
+  return $output
+}
+set ::port_buffers 0
+
 proc loads {net} {
   set count [llength [$net getBTerms]]
   foreach iterm [$net getITerms] {
@@ -51,13 +78,67 @@ proc loads {net} {
   return $count
 }
 
+# clock of a register: the clock port behind buffers and gates, or the divided clock
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      if {[llength [$net getBTerms]]} {
+        return [[lindex [$net getBTerms] 0] getName]
+      }
+      return unknown
+    }
+    if {[string match *u_clock_mux.* [$driver getName]]} {
+      return axil_clk
+    }
+    set input [expr {[[$driver getMaster] findMTerm CLK] ne "NULL" ? "CLK" : "A"}]
+    set net [[$driver findITerm $input] getNet]
+  }
+  return unknown
+}
+
+# the hook runs inside a proc, so the latch procedure's state is global
+set ::lockup_latch [[ord::get_db] findMaster sg13g2_dllrq_1]
+set ::lockup_tie [[ord::get_db] findMaster sg13g2_tiehi]
+set ::lockups 0
+
+proc lockup {data clock_net location} {
+  set block [ord::get_db_block]
+  set name "scan_lockup_$::lockups"
+  incr ::lockups
+  set latch [odb::dbInst_create $block $::lockup_latch $name]
+  set tie [odb::dbInst_create $block $::lockup_tie "${name}_tie"]
+  foreach inst [list $latch $tie] {
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+  }
+  set high [odb::dbNet_create $block "${name}_high"]
+  [$tie findITerm L_HI] connect $high
+  [$latch findITerm RESET_B] connect $high
+  [$latch findITerm D] connect $data
+  [$latch findITerm GATE_N] connect $clock_net
+  set output [odb::dbNet_create $block "${name}_q"]
+  [$latch findITerm Q] connect $output
+  return $output
+}
+
 for {set chain 0} {$chain < $chains} {incr chain} {
   set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
   if {[string match {*.stage\[0\]*} [[lindex $members end] getName]]} {
     set members [concat [lrange $members 0 end-2] [lindex $members end] [lindex $members end-1]]
   }
   set input_name [lindex $inputs $chain]
-  set input_net [[$block findBTerm $input_name] getNet]
+  set port [$block findBTerm $input_name]
+  if {[$port getNet] eq "NULL"} {
+    $port connect [odb::dbNet_create $block $input_name]
+  }
+  set input_net [buffered_input [$port getNet] [[lindex $members 0] getLocation]]
 
   # the partition chains that the port fed
   set partition_pins {}
@@ -68,9 +149,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   set previous $input_net
+  set previous_inst NULL
   foreach inst $members {
+    if {$previous_inst ne "NULL" && [clock_domain $previous_inst] ne [clock_domain $inst]} {
+      set previous [lockup $previous [[$previous_inst findITerm CLK] getNet] [$inst getLocation]]
+    }
     [$inst findITerm SCD] connect $previous
     set previous [output_net $inst]
+    set previous_inst $inst
+  }
+
+  # partitions run on core_clk
+  if {[llength $partition_pins] && [clock_domain $previous_inst] ne "core_clk"} {
+    set previous [lockup $previous [[$previous_inst findITerm CLK] getNet] [$previous_inst getLocation]]
   }
 
   if {[llength $partition_pins]} {
@@ -82,7 +173,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set output_bterm [$block findBTerm [string map {scan_in scan_out} $input_name]]
     set tied [$output_bterm getNet]
     $output_bterm disconnect
-    $output_bterm connect $previous
+    $output_bterm connect [port_buffer $previous [$previous_inst getLocation]]
     if {[loads $tied] == 0} {
       foreach iterm [$tied getITerms] {
         set driver [$iterm getInst]
@@ -94,3 +185,4 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   puts "scan chain $chain: [llength $members] flops from $input_name"
 }
+puts "scan lockup latches: $::lockups, port buffers: $::port_buffers"

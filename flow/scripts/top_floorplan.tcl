@@ -34,9 +34,10 @@ foreach layer [$tech getLayers] {
 # partitions
 #
 # Partition outline p x q and channel c as derived in the specification's floorplan section:
-# the west arm stacks u_partition0 (far) over u_partition1, mirrored about x so that their pin
-# corners face the inner strip and the inner band; the south arm puts u_partition2 (R0) and
-# u_partition3 (mirrored about y) side by side. Every corner is a multiple of four tracks.
+# u_partition2, u_partition1 and u_partition0 are stacked up the west edge, and u_partition3 lies
+# in the southeast corner, mirrored about y. Every partition's pins are on the edge that faces the
+# top region between them: the east edge of the west column and the west edge of u_partition3.
+# Every corner is a multiple of four tracks.
 set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "lzjh_partition"} {
@@ -46,33 +47,47 @@ foreach inst [$block getInsts] {
 set sample [lindex [dict values $partitions] 0]
 set p [expr {[[$sample getMaster] getWidth] / double($dbu)}]
 set q [expr {[[$sample getMaster] getHeight] / double($dbu)}]
-set channel_x 28.8
 set channel_y [expr {($side - 3.0 * $q) / 2.0}]
 set places [dict create \
   u_partition0 [list 0 [expr {$side - $q}] MX] \
   u_partition1 [list 0 [expr {$q + $channel_y}] MX] \
-  u_partition2 [list [expr {$side - 2.0 * $p - $channel_x}] 0 R0] \
+  u_partition2 [list 0 0 R0] \
   u_partition3 [list [expr {$side - $p}] 0 MY]]
 dict for {name place} $places {
   lassign $place x y orientation
   place_block [dict get $partitions $name] $x $y $orientation
 }
 
+# channels of the west column
+#
+# Cells in a channel would send their wires out through its mouth, which the ingress wires need.
+# The lowest channel keeps cells only within 200 um of the west edge, for the ingress port
+# registers; the upper channel keeps none.
+set lower [expr {$q}]
+set upper [expr {2.0 * $q + $channel_y}]
+odb::dbBlockage_create $block [dbu 200.0] [dbu $lower] [dbu $p] [dbu [expr {$lower + $channel_y}]]
+odb::dbBlockage_create $block 0 [dbu $upper] [dbu $p] [dbu [expr {$upper + $channel_y}]]
+
+# the rows under the south-edge and ingress pins, whose Metal2 pins would shut in cell pins there
+odb::dbBlockage_create $block [dbu $p] 0 [dbu [expr {$side - $p}]] [dbu 3.78]
+odb::dbBlockage_create $block 0 [dbu $lower] [dbu 3.84] [dbu [expr {$lower + $channel_y}]]
+
 # SRAMs
 #
 # The egress buffer and the output counter lie under the cipher keep-out, pins down, east of the
-# egress pins; the descriptor table lies at the east end of the inner band above the south arm,
-# pins up and clear of u_partition3's pins; the input counter lies in the southwest block beside
-# the ingress pins, pins up. Rows start on multiples of 1.68 um for the Metal5 straps.
+# egress pins; the descriptor table lies at the east end of the inner band above u_partition3,
+# pins up; the input counter lies in the south block between u_partition2 and u_partition3, pins
+# up. Rows start on multiples of 1.68 um for the Metal5 straps.
 set band_top [expr {$half - 12.0}]
 set north_y [expr {1.68 * floor(($band_top - 118.78) / 1.68)}]
 set south_y [expr {1.68 * ceil(($q + 20.0) / 1.68)}]
 set east_x [expr {0.48 * round(($side - 20.0 - 784.48) / 0.48)}]
+set middle_x [expr {0.48 * round(($p + ($side - 2.0 * $p - 416.64) / 2.0) / 0.48)}]
 set sram_places [dict create \
   u_egress.u_buffer.u_macro [list $east_x $north_y R0] \
   u_byte_counters.u_output_count.u_macro [list [expr {$east_x - 28.8 - 416.64}] $north_y R0] \
   u_scheduler.u_descriptor.u_macro [list $east_x $south_y MX] \
-  u_byte_counters.u_input_count.u_macro [list 24.96 20.16 MX]]
+  u_byte_counters.u_input_count.u_macro [list $middle_x 20.16 MX]]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK" || [[$inst getMaster] getName] eq "lzjh_partition"} {
     continue

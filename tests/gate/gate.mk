@@ -1,12 +1,12 @@
 # gate-level simulations of both levels: scan shift through every chain, and the control outputs
 # after reset, each also shown to fail on a damaged copy of a netlist
 #
-# The netlists are written from the databases below; point them at the final databases with
+# The netlists are written from the routed databases below; point them at other databases with
 # make GATE_DB_lzjh_partition=... GATE_DB_langholm_cmp=...
 
 GATE_BUILD := $(BUILD)/gate
-GATE_DB_lzjh_partition ?= $(FLOW_BUILD)/lzjh_partition/place.odb
-GATE_DB_langholm_cmp ?= $(FLOW_BUILD)/langholm_cmp/place.odb
+GATE_DB_lzjh_partition ?= $(FLOW_BUILD)/lzjh_partition/final.odb
+GATE_DB_langholm_cmp ?= $(FLOW_BUILD)/langholm_cmp/final.odb
 
 GATE_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 GATE_LIBERTY := $(GATE_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
