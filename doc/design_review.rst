@@ -108,4 +108,42 @@ C5     A beat that waits for its lane blocks the port,  One waiting beat stands 
 C6     The egress needs a packet's channel before its   The ingress gives the egress each packet's      bench run ``workload``
        first output, which for a long packet comes      channel at its first data beat
        before the last ingress beat.
+C7     With three SRAM rows stacked in the south, two   Slot 2's row moves to the north edge with its   partition global route
+       rows' buses (593 nets) pass the upper row        pins facing south; slot 0's gap holds its
+       through exits that hold 260 wires, and global    registers and tie cells alone
+       routing of the partition overflows.
+C8     A pin corner split over two edges sends half     Three partitions stand in the west column and   top global route
+       of each partition's links through a channel of   one in the southeast corner; all pins are on
+       at most 30 um; the southwest block reaches the   the edge that faces the top region
+       top region only through one channel (1423 nets
+       over 282 tracks at the first top route).
+=====  ===============================================  ==============================================  =======================================
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave the cases below.
+Each was turned into a test or a run on the design as built.
+
+=====  ===============================================  ==============================================  =======================================
+ID     case                                             outcome                                         test or run
+=====  ===============================================  ==============================================  =======================================
+S1     Lanes 0 and 1 of one partition run A and B; the  The specification already hands the shadow      bench run ``handover``: B2's first beat
+       shadow holds A2; B ends first and B2's first     over: A2 is dropped, B2 is loaded, and A2 is    waits with 90 beats of A behind it; A2
+       beat waits ahead of A's remaining beats, so A    loaded again later.                             is read twice
+       never ends and the port hangs.
+S2     The in-place swap makes the read burst wait for  W data never wait for R data: the shadow       bench run ``switching +memory=one_port``
+       the write burst; a memory that serves one burst  reads ahead of its writes, and the read burst   (one burst at a time, in address order);
+       at a time deadlocks with the context mover.      of words 16k to 16k+15 is sent only after the   assertion ``mover_write_order``
+                                                        last beat of the write burst of the same words.
+S3     Row G holds key K with tag G; the clear of row   A lookup of the row being cleared is a miss     lane unit bench: 32 stale-row cases at
+       G at the reinitialization into generation G      until the clear is written (the pending-insert  generations 0, 1, 77, 128 and 255, with
+       comes after the first lookup, which then hits.   bypass); an insert replaces the clear.          lookups 0 to 5 bytes after the wrap
+S4     The end of a run is undefined, and byte          A run ends when the lane is rebound; byte       bench run ``long_runs``: three 1500-byte
+       counters updated at run end miss the last run.   counters are added at every packet end.         packets per run on every lane, counters
+                                                                                                        of all 256 channels read back
+S5     At p = 1.40 and q = 1.10 mm the top region is    The outline is sized from placed areas (the     floorplan check; top global route
+       35% full; sizing q for 62% leaves an inner       top has about 45,000 cells): S = 3144.96 um,
+       strip of 85 um, and the southwest block joins    q = 1031.52 um, inner strip 261 um. The
+       the rest only through a channel.                 southwest block is gone (C8).
 =====  ===============================================  ==============================================  =======================================

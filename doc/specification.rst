@@ -231,9 +231,14 @@ Each partition has three context slots, each a 256x32 history SRAM and a
 256x64 trie SRAM. Each lane is bound to one slot, and the third slot is the
 shadow, which the context link loads and unloads. When the top rebinds a
 lane, the lane takes the shadow slot and its old slot becomes the shadow. A
-shadow turnaround swaps in place: at each address the old word is read and
-sent, then the new word is written, so unload and load overlap. A clear
-writes zeros in place of the new words.
+shadow turnaround swaps in place. The new word of a row is written only
+after the row's old word has been read, and the reads run ahead of the
+writes. The shadow reads a row in every cycle in which it can (the first
+row of a word takes an unload credit), and writes a row in the other
+cycles. The context mover returns an unload credit for every word that it
+passes on to its write data, so the shadow reads up to 8 words ahead of
+them, and unload and load overlap. A clear writes zeros in place of the new
+words.
 
 Binding
 ~~~~~~~
@@ -253,6 +258,11 @@ packet. The first bind of a lane that was never bound also gives
 
 A shadow turnaround (unload with load, or unload with clear) takes about
 1030 cycles with the links at full rate, and a single operation about 520.
+In the top-level testbench a turnaround through the context mover took
+1031 cycles from the mover's command to its end with a memory that serves
+reads and writes independently. With a memory that serves one burst at a
+time it took 1031 to 1052 cycles, 1040 on average over the 32 turnarounds of
+the run ``switching``. A load alone took 529 to 531 cycles.
 
 Every partition input is registered first, and every output comes from a
 register. The SRAM output registers sit beside their SRAMs.
@@ -271,6 +281,24 @@ words        contents
 ===========  ==============================================================
 
 The context mover moves a context as 24 bursts of 16 beats, in word order.
+
+Write data never wait for read data, and read data never wait for write
+data, so the memory may serve the bursts one at a time in the order of their
+addresses. In a turnaround, the read burst of context words ``16k`` to
+``16k + 15`` is sent only after the last beat of the write burst of the same
+words. The shadow has then read every row that the read burst loads, so it
+writes the burst's words in cycles without reads, and it stops reading when
+its unload credits run out. The write data come only from the shadow's
+reads, so a write burst may pause between beats but is never held up by a
+read burst. Other write bursts may come before or after that read burst.
+
+The mover holds 2 read words and 8 unload words, one for each credit of the
+unload link. It takes read data while its read buffer has room. A word that
+reaches an empty unload buffer goes on to the write data in the same cycle,
+together with its credit, so that the unload credit loop of 8 cycles moves a
+word in every cycle. Up to two read bursts are outstanding. Write addresses
+run up to five bursts ahead of the last write beat, so that a memory that
+serves one burst at a time takes the writes in groups.
 
 Channel scheduling
 ------------------
@@ -419,12 +447,23 @@ Floorplan
 ---------
 
 The die is the square of side S with the origin at its southwest corner,
-and the cipher engine takes its northeast quarter. The partitions stand on
-the west arm (``u_partition0`` MX at the far end, ``u_partition1`` MX near
-the corner) and on the south arm (``u_partition2`` R0 near the corner,
-``u_partition3`` MY at the far end), so that every partition's pin corner
-faces the inner band. No partition is turned by 90 degrees, because the
+and the cipher engine takes its northeast quarter. Three partitions are
+stacked up the west edge (``u_partition2`` R0 at the bottom,
+``u_partition1`` MX and ``u_partition0`` MX above it), and ``u_partition3``
+lies in the southeast corner, mirrored about y. Every partition's pins are
+on one edge, which faces the top region: the east edge of the west column
+and the west edge of ``u_partition3``. The top region is the south block
+between ``u_partition2`` and ``u_partition3``, the inner band above the
+south block and ``u_partition3``, and the inner strip east of
+``u_partition0``. No partition is turned by 90 degrees, because the
 vertical and horizontal track pitches differ (0.48 um and 0.42 um).
+
+The partitions' links, about 256 wires each, never pass a channel. A pin
+corner split over two edges, as first planned, sends half of them through a
+channel of at most 30 um, and the first global route of the top found 1423
+nets to cross the channel between ``u_partition1`` and ``u_partition2`` over
+282 tracks, because the southwest block then reached the rest of the top
+region only through that channel.
 
 Outline
 ~~~~~~~
@@ -450,10 +489,10 @@ top placed area                        1,248,625 um2
 T                                      2,013,911 um2
 S                                      3144.96 um (234 x 13.44 um)
 q                                      1031.52 um (614 x 1.68 um)
-c                                      25.2 um in y, 28.8 um in x
+c                                      25.2 um (the channels of the west column)
 p                                      1311.36 um (683 x 1.92 um)
 inner strip S/2 - p                    261.12 um
-southwest block S - 2p - c             493.44 um
+south block S - 2p                     522.24 um
 =====================================  ==================
 
 S is rounded up to a multiple of 13.44 um, which is a whole number of
@@ -464,35 +503,45 @@ it is mirrored.
 Partition
 ~~~~~~~~~
 
-The three SRAM rows (a 256x64 and a 256x32 side by side) are stacked along
-the partition's south edge, 211.68 um apart, which leaves gaps of 93 um for
-the SRAM output registers, with exits at both ends. The SRAM pins face
-north, towards the lane logic. The interface pins are grouped at the
-northeast corner: the ``ing_``, ``egr_`` and ``ctl_`` links on the east edge
-on Metal3, and the ``ctx_`` links, clock, reset and scan on the north edge
-on Metal2, all within 300 um of the corner. The partition routes signals on
-Metal1 to Metal5 only.
+Each slot's SRAMs form a row, a 256x64 and a 256x32 side by side. The rows
+of slots 0 and 1 lie along the partition's south edge, 181.44 um apart,
+with their pins facing north and a 29 um gap between the two SRAMs, and the
+row of slot 2 lies along the north edge from its west end with its pins
+facing south and its two SRAMs 9.6 um apart, the least gap that keeps the
+well spacing rule NW.b1. Both rows next to the lane logic thus face it, and only slot
+0's buses pass another row. They leave the 62.66 um gap between the south
+rows through the three exits of slot 1's row (41, 29 and 41 um wide). The
+gap holds slot 0's output registers, clock gates and SRAM tie cells alone,
+and the exits beside the south rows hold no cells, because every other cell
+there adds wires through the exits. Three rows stacked in the south would
+send about 600 nets of two slots through those exits, which hold about 260
+wires at the first global route.
+
+The interface pins are on the east edge on Metal3, between 33% and 87% of
+the partition's height, beside the lane logic. Each slot's output
+registers, clock gates and SRAM tie cells are kept beside its SRAM pins, in
+the gap between the south rows for slot 0 and in a 40 um band on the pin
+side of the row for slots 1 and 2. The partition routes signals on Metal1 to
+Metal5 only.
 
 Top
 ~~~
 
-Ingress pins are on the west edge of the southwest block. Egress pins are on
-the inner edges of the cipher keep-out in the cipher pin order, which
-``flow/scripts/cipher_pin_order.tcl`` writes to
+Ingress pins are on the west edge in the channel between ``u_partition2``
+and ``u_partition1``, on Metal3 and Metal5, and their wires run east along
+it. Egress pins are on the inner edges of the cipher keep-out in the cipher
+pin order, which ``flow/scripts/cipher_pin_order.tcl`` writes to
 ``flow/langholm_cmp/cipher_pin_order.txt``: handshake, last, keep and
 channel up the cipher's west edge on Metal3, and data along its south edge
-on Metal2 with byte 0 nearest the inner corner. The context and AXI4-Lite
-pins (351 in all) run east along the south edge from the west edge of
-``u_partition2``, on TopMetal1 between the partitions' supply straps and
-clear of the clock channel, because they do not fit between x = p and S
-once the straps are avoided. Clock, reset, scan and test pins
-enter the south edge at the channel between ``u_partition2`` and
-``u_partition3``.
+on Metal2 with byte 0 nearest the inner corner. The context port,
+AXI4-Lite, clock, reset, scan and test pins (371 in all) are on the south
+edge of the south block on Metal2 and Metal4, with ``core_clk`` at its
+middle.
 
 The descriptor table sits at the east end of the inner band, the egress
 buffer and the output counter under the cipher keep-out, pins facing
-south, and the input counter in the southwest block, because the inner band
-cannot take all four SRAMs at 62%.
+south, and the input counter at the north end of the south block, clear of
+the wires from the south-edge pins.
 
 Reserved tracks and power
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -505,7 +554,13 @@ Metal4 and Metal5 straps are 0.96 um wide, centred between two reserved
 tracks, a pair every 40.32 um (about 7% of each layer's tracks). The
 TopMetal1 straps are 3.2 um wide, a pair every 160.32 um (about 11% of its
 tracks), mirror-symmetric, and the partition's supply pins are on them. The
-top's grid is TopMetal1 and Metal5 in the top region. The static IR-drop
+top's grid is Metal4, Metal5 and TopMetal1 in the top region. Its Metal5
+pitch (62.16 um) divides the distance between the two channels of the west
+column, so that each channel holds a VDD and a VSS strap. Each partition
+strap end that faces a channel or the top region is carried on by a
+TopMetal1 stub to the nearest top Metal5 strap of its net and joined to it
+there. On the reserved Metal4 and Metal5 lines the detailed router meets a
+thin obstruction, which keeps its jogs and via pads off them. The static IR-drop
 limit of 3% is shared 1.5% to the top and 1.5% to the partition.
 
 Budgets

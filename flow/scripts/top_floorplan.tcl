@@ -76,8 +76,8 @@ odb::dbBlockage_create $block 0 [dbu $lower] [dbu 3.84] [dbu [expr {$lower + $ch
 #
 # The egress buffer and the output counter lie under the cipher keep-out, pins down, east of the
 # egress pins; the descriptor table lies at the east end of the inner band above u_partition3,
-# pins up; the input counter lies in the south block between u_partition2 and u_partition3, pins
-# up. Rows start on multiples of 1.68 um for the Metal5 straps.
+# pins up; the input counter lies at the north end of the south block between u_partition2 and
+# u_partition3, pins up, clear of the south-edge pins' wires. Rows start on multiples of 1.68 um for the Metal5 straps.
 set band_top [expr {$half - 12.0}]
 set north_y [expr {1.68 * floor(($band_top - 118.78) / 1.68)}]
 set south_y [expr {1.68 * ceil(($q + 20.0) / 1.68)}]
@@ -87,7 +87,7 @@ set sram_places [dict create \
   u_egress.u_buffer.u_macro [list $east_x $north_y R0] \
   u_byte_counters.u_output_count.u_macro [list [expr {$east_x - 28.8 - 416.64}] $north_y R0] \
   u_scheduler.u_descriptor.u_macro [list $east_x $south_y MX] \
-  u_byte_counters.u_input_count.u_macro [list $middle_x 20.16 MX]]
+  u_byte_counters.u_input_count.u_macro [list $middle_x [expr {1.68 * floor(($q - 20.0 - 118.78) / 1.68)}] MX]]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK" || [[$inst getMaster] getName] eq "lzjh_partition"} {
     continue
