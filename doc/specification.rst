@@ -540,8 +540,9 @@ middle.
 
 The descriptor table sits at the east end of the inner band, the egress
 buffer and the output counter under the cipher keep-out, pins facing
-south, and the input counter at the north end of the south block, clear of
-the wires from the south-edge pins.
+south, and the input counter west of the descriptor table. The south block
+holds no SRAM: at its south end one blocked the wires from the south-edge
+pins, and at its north end the block's exit to the inner band.
 
 Reserved tracks and power
 ~~~~~~~~~~~~~~~~~~~~~~~~~

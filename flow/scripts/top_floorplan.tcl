@@ -76,18 +76,18 @@ odb::dbBlockage_create $block 0 [dbu $lower] [dbu 3.84] [dbu [expr {$lower + $ch
 #
 # The egress buffer and the output counter lie under the cipher keep-out, pins down, east of the
 # egress pins; the descriptor table lies at the east end of the inner band above u_partition3,
-# pins up; the input counter lies at the north end of the south block between u_partition2 and
-# u_partition3, pins up, clear of the south-edge pins' wires. Rows start on multiples of 1.68 um for the Metal5 straps.
+# pins up, with the input counter west of it; the south block between u_partition2 and
+# u_partition3 holds no SRAM, since one there would stand in the way of the south-edge pins' wires
+# or of the block's exit to the inner band. Rows start on multiples of 1.68 um for the Metal5 straps.
 set band_top [expr {$half - 12.0}]
 set north_y [expr {1.68 * floor(($band_top - 118.78) / 1.68)}]
 set south_y [expr {1.68 * ceil(($q + 20.0) / 1.68)}]
 set east_x [expr {0.48 * round(($side - 20.0 - 784.48) / 0.48)}]
-set middle_x [expr {0.48 * round(($p + ($side - 2.0 * $p - 416.64) / 2.0) / 0.48)}]
 set sram_places [dict create \
   u_egress.u_buffer.u_macro [list $east_x $north_y R0] \
   u_byte_counters.u_output_count.u_macro [list [expr {$east_x - 28.8 - 416.64}] $north_y R0] \
   u_scheduler.u_descriptor.u_macro [list $east_x $south_y MX] \
-  u_byte_counters.u_input_count.u_macro [list $middle_x [expr {1.68 * floor(($q - 20.0 - 118.78) / 1.68)}] MX]]
+  u_byte_counters.u_input_count.u_macro [list [expr {$east_x - 28.8 - 416.64}] $south_y MX]]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK" || [[$inst getMaster] getName] eq "lzjh_partition"} {
     continue
