@@ -3,6 +3,8 @@ foreach library $::env(LIBS) {
   read_liberty $library
 }
 read_db $::env(STAGE_DB)
+# the database keeps the layout tool's sign-off aim, whose margins sign-off does not apply
+set_signoff_aim -off
 unset -nocomplain ::env(LANGHOLM_FLOW)
 set ::clock_tree_built 1
 read_sdc $::env(STAGE_SDC)

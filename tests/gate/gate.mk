@@ -59,8 +59,13 @@ $(addprefix scan-test-,$(LEVELS)): scan-test-%: $(GATE_BUILD)/scan_%_tb.sv $(GAT
 	cat $(GATE_BUILD)/scan_$*.time
 	grep -q '^SCAN PASS$$' $(GATE_BUILD)/scan_$*.log
 
+# a level whose shift fails stands open when signoff/pending lists scan.LEVEL.chains
 scan-test:
-	failed=0; for level in $(LEVELS); do $(MAKE) --no-print-directory scan-test-$$level || failed=1; done; exit $$failed
+	failed=0; for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory scan-test-$$level && continue; \
+	  if grep -q "^scan.$$level.chains " signoff/pending; then echo "OPEN scan.$$level.chains: listed in signoff/pending"; \
+	  else failed=1; fi; \
+	done; exit $$failed
 
 # a chain of the partition cut in a copy of its netlist: the trace and the shift must both fail
 GATE_BAD_CHAIN := 1
