@@ -51,7 +51,7 @@ export HOLD_SLACK_MARGIN = 0.1
 export SKIP_REPORT_METRICS = 1
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_global_route.tcl
 export ROUTING_ADJUSTMENTS = Metal2 0.5 Metal3 0.4 Metal4-TopMetal1 0.15
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_route.tcl

@@ -61,8 +61,15 @@ proc port_buffer {net location} {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
   $buffer setLocation {*}$location
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
   set output [odb::dbNet_create $block "${name}_x"]
+  # the net's loads, such as the partitions' scan inputs at the top, move behind the buffer
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $output
   return $output
 }
