@@ -157,11 +157,14 @@ ABSTRACT := $(FLOW_BUILD)/lzjh_partition/abstract
 STDCELL_LIB_slow := $(STDCELL_SLOW_LIB)
 STDCELL_LIB_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 STDCELL_LIB_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-$(ABSTRACT)/lzjh_partition.lef $(ABSTRACT)/lzjh_partition_slow.lib $(ABSTRACT)/lzjh_partition_typ.lib $(ABSTRACT)/lzjh_partition_fast.lib &: $(FLOW_BUILD)/lzjh_partition/final.odb
+$(ABSTRACT)/views.sum: $(FLOW_BUILD)/lzjh_partition/final.odb FORCE
+	$(call checksums,,flow/scripts/abstract.tcl constraints/lzjh_partition/func.sdc)
+
+$(ABSTRACT)/lzjh_partition.lef $(ABSTRACT)/lzjh_partition_slow.lib $(ABSTRACT)/lzjh_partition_typ.lib $(ABSTRACT)/lzjh_partition_fast.lib &: $(ABSTRACT)/views.sum
 	mkdir -p $(ABSTRACT)
 	grep -v '^set_driving_cell' constraints/lzjh_partition/func.sdc > $(ABSTRACT)/views.sdc
 	for corner in slow typ fast; do \
-	  $(FLOW_ENV) CORNER=$$corner STAGE_DB=$(abspath $<) STAGE_SDC=$(abspath $(ABSTRACT))/views.sdc \
+	  $(FLOW_ENV) CORNER=$$corner STAGE_DB=$(abspath $(FLOW_BUILD))/lzjh_partition/final.odb STAGE_SDC=$(abspath $(ABSTRACT))/views.sdc \
 	  STAGE_SPEF=$(abspath $(FLOW_BUILD))/lzjh_partition/final.spef \
 	  STDCELL_LIB=$$(case $$corner in slow) echo $(STDCELL_LIB_slow);; typ) echo $(STDCELL_LIB_typ);; fast) echo $(STDCELL_LIB_fast);; esac) \
 	  VIEWS=$(abspath $(ABSTRACT)) PLATFORM_DIR=$(PLATFORM_DIR) \
