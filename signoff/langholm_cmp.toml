@@ -39,6 +39,11 @@ names = ["m_axi_awlen*", "m_axi_awsize*", "m_axi_awburst*", "m_axi_arlen*", "m_a
 reason = "every context burst is 16 beats of 8 bytes, INCR, with all strobes, and every register access is OKAY"
 
 [[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_wstrb[1]", "s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]"]
+reason = "registers are word-aligned, and their fields take bits 0 to 7 and 20 to 31 of the write data, so byte lane 1, its strobe and bits 16 to 19 are not stored"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from the register clock's flops to core_clk's, inserted at stitching"
