@@ -1,0 +1,37 @@
+name,figure,value
+langholm_cmp,bench_aligned_bytes_per_kcycle,2624
+langholm_cmp,bench_cycles,71688
+langholm_cmp,bench_egress_bytes_per_kcycle,2764
+langholm_cmp,bench_flush_latency_cycles,29
+langholm_cmp,bench_incompressible_bytes_per_kcycle,2651
+langholm_cmp,bench_incompressible_egress_bytes_per_kcycle,2960
+langholm_cmp,bench_ingress_bytes_per_kcycle,3886
+langholm_cmp,cell_area_um2,1.15419e+06
+langholm_cmp,core_area_um2,9.89077e+06
+langholm_cmp,die_area_um2,9.89077e+06
+langholm_cmp,excepted_endpoints,10
+langholm_cmp,exceptions,6
+langholm_cmp,hold_slack_ns,-0.026809
+langholm_cmp,max_delays_ns,13.333
+langholm_cmp,period_ns,6.666
+langholm_cmp,power_mw,74.6548
+langholm_cmp,setup_slack_ns,-0.353774
+langholm_cmp,synth_cells,46120
+langholm_cmp,timed_endpoints,40062
+langholm_cmp,wire_length_um,4.71179e+06
+lzjh_partition,bench_cycles,71688
+lzjh_partition,bench_egress_bytes_per_kcycle,2764
+lzjh_partition,bench_flush_latency_cycles,29
+lzjh_partition,bench_ingress_bytes_per_kcycle,3886
+lzjh_partition,cell_area_um2,529794
+lzjh_partition,core_area_um2,1.34136e+06
+lzjh_partition,die_area_um2,1.35269e+06
+lzjh_partition,excepted_endpoints,0
+lzjh_partition,exceptions,4
+lzjh_partition,hold_slack_ns,0.005494
+lzjh_partition,period_ns,6.667
+lzjh_partition,power_mw,21.0174
+lzjh_partition,setup_slack_ns,0.27973
+lzjh_partition,synth_cells,24890
+lzjh_partition,timed_endpoints,12602
+lzjh_partition,wire_length_um,2.5286e+06
