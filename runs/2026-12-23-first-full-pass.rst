@@ -130,6 +130,10 @@ The whole run of t6 went on after the excerpt above:
                       binding_count_range, in u_partition1
    FAIL  rtl          4830 of 7728 registers' next states differ from the RTL
 
+   PASS  mutants      5 of 5 items passed
+   SIGNOFF FAIL langholm_cmp (not signed off): 22 passed; failed: gatesim, rtl,
+   structure, antenna, ir, slack, levels; open: goals
+
 The gate-level and register failures concern the top's synthesized
 netlist; the routed netlist is proved equal to the RTL by ``equiv``. Their
 cause was not found in this pass.
