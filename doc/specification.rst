@@ -425,6 +425,19 @@ Modes are ``func`` (``test_mode`` and ``scan_en`` held at 0) and ``shift``
 (both held at 1, core_clk at 40 ns). Clock gates are ``sg13g2_slgcp_1``
 behind a wrapper, with ``test_mode`` on the test enable.
 
+Skew and insertion delay are measured on the flat design, the top and its
+four partitions together, at the slow and the fast corner. The sinks of a
+clock are the clock pins of its flip-flops, latches and SRAMs at every
+level. A clock gate is part of the tree and not a sink, and its enable is
+timed as a clock-gating check. The clock divider's register is part of the
+tree too: its output clocks axil_clk's sinks and no data path, and it runs
+ahead of core_clk's sinks so that axil_clk's sinks line up with them. Each arrival is taken midway between the early and the
+late arrival, so that the 5% derates cancel. Insertion delay is the largest
+arrival at a sink, counted from the core_clk port, which for axil_clk
+includes the path through the divider. Skew is the largest minus the
+smallest arrival over the sinks of one clock. Skew must stay within 0.7 ns
+and insertion delay within 5.1 ns at both corners.
+
 Sizing
 ------
 

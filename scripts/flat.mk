@@ -60,10 +60,11 @@ $(FLAT_RESULTS)/timing_%.txt: $$(call flat_inputs,$$*) scripts/flat_timing.tcl
 	$(call flat_env,$*) CLOCKS=$(FLAT_CLOCKS) CHECK=$(FLAT_CHECK_$*) RESULT=$(abspath $@) \
 	$(PNR_SCRIPT) scripts/flat_timing.tcl > $(FLAT_RESULTS)/timing_$*.log 2>&1
 
-# clock arrivals at both corners, always propagated
+# clock arrivals at both corners, always propagated, with the arrivals per group of sinks and
+# per clock gate in clock_CORNER.rpt
 $(FLAT_RESULTS)/clock_%.txt: $$(call flat_inputs,$$*) scripts/flat_clock.tcl
 	mkdir -p $(dir $@)
-	$(call flat_env,$*) CLOCKS=propagated RESULT=$(abspath $@) \
+	$(call flat_env,$*) CLOCKS=propagated RESULT=$(abspath $@) REPORT=$(abspath $(FLAT_RESULTS))/clock_$*.rpt \
 	$(PNR_SCRIPT) scripts/flat_clock.tcl > $(FLAT_RESULTS)/clock_$*.log 2>&1
 
 # utilization of each level
@@ -72,6 +73,29 @@ $(FLAT_RESULTS)/utilization_%.txt: $$(call flat_def,$$*) $$(CHECK_LEFS_$$*) scri
 	LEVEL=$* DEF=$(abspath $<) LEFS="$(CHECK_LEFS) $(CHECK_LEFS_$*)" PARTITION=$(FLAT_PARTITION) \
 	DATA="$(if $(call flat_routed,$*),routed,placed)" RESULT=$(abspath $@) \
 	$(PNR_SCRIPT) scripts/utilization.tcl > $(FLAT_RESULTS)/utilization_$*.log 2>&1
+
+# standard-cell area added after placement, by kind, at each level
+#
+# The table compares each level's databases of AREA_FROM and AREA_TO as they stand, and never
+# rebuilds them from here, so that it never starts a layout stage. It reports and does not fail,
+# but a missing database stops it.
+AREA_BUILD := $(FLAT_BUILD)/area
+AREA_FROM ?= place
+AREA_TO ?= final
+.PHONY: area-breakdown
+area-breakdown:
+	mkdir -p $(AREA_BUILD)
+	for level in $(LEVELS); do \
+	  from=$(abspath $(FLOW_BUILD))/$$level/$(AREA_FROM).odb; \
+	  table=$(abspath $(AREA_BUILD))/$$level-$(AREA_FROM)-$(AREA_TO).txt; \
+	  STAGE_DB=$$from LIST=$(abspath $(AREA_BUILD))/$$level-$(AREA_FROM).list \
+	  $(PNR_SCRIPT) scripts/area_breakdown.tcl > $(AREA_BUILD)/$$level-$(AREA_FROM).log 2>&1 || exit 1; \
+	  LEVEL=$$level PARTITION=$(FLAT_PARTITION) STAGE_DB=$(abspath $(FLOW_BUILD))/$$level/$(AREA_TO).odb \
+	  FROM_DB=$$from FROM_LIST=$(abspath $(AREA_BUILD))/$$level-$(AREA_FROM).list RESULT=$$table \
+	  $(PNR_SCRIPT) scripts/area_breakdown.tcl > $(AREA_BUILD)/$$level-$(AREA_TO).log 2>&1 || exit 1; \
+	  cat $$table; \
+	  echo; \
+	done
 
 FLAT_TIMING_RESULTS := $(FLAT_RESULTS)/timing_slow.txt $(FLAT_RESULTS)/timing_fast.txt
 FLAT_CLOCK_RESULTS := $(FLAT_RESULTS)/clock_slow.txt $(FLAT_RESULTS)/clock_fast.txt

@@ -24,7 +24,6 @@ report_parasitic_annotation
 # constraints
 # Timed as sign-off reads them, with scan_en held. Port budgets count from the mean clock
 # arrival once the tree is marked as built, here over the registers of every level.
-unset -nocomplain ::env(LANGHOLM_FLOW)
 if {$::env(CLOCKS) eq "propagated"} {
   set ::clock_tree_built 1
 }

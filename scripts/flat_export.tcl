@@ -6,9 +6,7 @@ foreach library $::env(LIBS) {
   read_liberty $library
 }
 
-# Clock nets are estimated only when propagated, and nets held by case analysis not at all, so
-# the constraints are read as the flow reads them, with scan_en free.
-set ::env(LANGHOLM_FLOW) 1
+# Clock nets are estimated only when propagated.
 read_sdc $::env(STAGE_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
