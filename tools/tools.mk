@@ -13,6 +13,8 @@ SIM_GATE = $(SIM) sim -nospecify --threads $(TOOL_THREADS)
 SYNTH := gatesyn $(ROOT)/tools/synth.tcl
 PNR := laypnr
 PNR_EXE := $(shell command -v laypnr)
+# the layout tool's own commands behind neutral names, for the flow's hook scripts
+export LAYOUT_HOOKS := $(ROOT)/tools/layout_hooks.tcl
 # equivalence: the reference of the RTL, its job file and the proof, run in the job's folder
 # $(call EQUIVALENCE_REFERENCE,TOP,LIBERTY,BLACKBOXES,FINDINGS,OUTPUT,RTL)
 EQUIVALENCE_REFERENCE = gatesyn ref --threads $(TOOL_THREADS) --top $(1) $(addprefix --lib ,$(2)) \

@@ -1,0 +1,22 @@
+# the layout tool's own commands, under the names that the flow's scripts call
+
+# timing, repairs and reports read the design as sign-off does; share is the factor on late data
+proc aim_at_signoff {share} {
+  set_signoff_aim -share $share
+}
+
+# ends that reading, for reports and views that sign-off reads without its margins
+proc end_signoff_aim {} {
+  set_signoff_aim -off
+}
+
+# rounds of extraction, repair of setup, hold and limits, and routing of the changed nets
+proc repair_extracted {rules setup_margin hold_margin} {
+  repair_routed_timing -extract_args [list -ext_model_file $rules] \
+    -setup_margin $setup_margin -hold_margin $hold_margin
+}
+
+# a net that the router keeps on the given layers, such as "Metal4-Metal5"
+proc route_on_layers {net_name layers} {
+  set_net_routing -layers $layers [get_nets $net_name]
+}
