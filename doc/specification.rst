@@ -231,13 +231,15 @@ Each partition has three context slots, each a 256x32 history SRAM and a
 256x64 trie SRAM. Each lane is bound to one slot, and the third slot is the
 shadow, which the context link loads and unloads. When the top rebinds a
 lane, the lane takes the shadow slot and its old slot becomes the shadow. A
-shadow turnaround swaps in place. The new word of a row is written only
-after the row's old word has been read, and the reads run ahead of the
-writes. The shadow reads a row in every cycle in which it can (the first
-row of a word takes an unload credit), and writes a row in the other
-cycles. The context mover returns an unload credit for every word that it
-passes on to its write data, so the shadow reads up to 8 words ahead of
-them, and unload and load overlap. A clear writes zeros in place of the new
+shadow turnaround swaps in place. The shadow steps through the 256 row
+addresses, and each step reads or writes history row ``n`` and trie row
+``n`` together, so both SRAMs of the slot are busy in the same cycle. The
+new words of a row are written only after its old words have been read, and
+the reads run ahead of the writes. The shadow reads in every cycle in which
+its unload queue of five words has room for the step's words, and writes in
+the other cycles. A queued word is sent with an unload credit, and the
+context mover returns one for every word that it passes on to its write
+data, so unload and load overlap. A clear writes zeros in place of the new
 words.
 
 Binding
@@ -256,13 +258,14 @@ is sent after ``ctl_end``, and every bind is followed by at least one
 packet. The first bind of a lane that was never bound also gives
 ``ctl_end``, whose state is then meaningless.
 
-A shadow turnaround (unload with load, or unload with clear) takes about
-1030 cycles with the links at full rate, and a single operation about 520.
-In the top-level testbench a turnaround through the context mover took
-1031 cycles from the mover's command to its end with a memory that serves
-reads and writes independently. With a memory that serves one burst at a
-time it took 1031 to 1052 cycles, 1040 on average over the 32 turnarounds of
-the run ``switching``. A load alone took 529 to 531 cycles.
+A turnaround takes 512 steps, one read and one write at each address, and a
+load or a clear alone takes 256 steps, so a load is bound by the link's 384
+words. In the top-level testbench, from the mover's command to its end with
+a memory that serves reads and writes independently, a turnaround of unload
+with load took 573 to 576 cycles, unload with clear 520, an unload alone
+463 to 465, a load alone 404 to 405 and a clear alone 264. With a memory that
+serves one burst at a time a turnaround took 846 to 869 cycles, 855 on
+average over the 32 turnarounds of the run ``switching``.
 
 Every partition input is registered first, and every output comes from a
 register. The SRAM output registers sit beside their SRAMs.
@@ -275,10 +278,14 @@ A context is 384 words of 64 bits at ``CTX_BASE + 4096 * channel``:
 ===========  ==============================================================
 words        contents
 ===========  ==============================================================
-0 to 127     history: word ``w`` holds row ``2w`` in [31:0] and row ``2w + 1``
-             in [63:32]; byte ``k`` of a row is bits ``8k + 7 : 8k``
-128 to 383   trie row ``w - 128``
+``3j``       trie row ``2j``
+``3j + 1``   history: row ``2j`` in [31:0] and row ``2j + 1`` in [63:32];
+             byte ``k`` of a row is bits ``8k + 7 : 8k``
+``3j + 2``   trie row ``2j + 1``
 ===========  ==============================================================
+
+Here ``j`` runs from 0 to 127. History and trie rows alternate in the
+context, so that a shadow step serves both SRAMs of a slot.
 
 The context mover moves a context as 24 bursts of 16 beats, in word order.
 
@@ -609,20 +616,29 @@ repeats 0.81. On short text packets extensions are rare, so the eight
 lanes stay near 3.9 bytes a cycle there; the workload figure of the
 top-level bench decides the goal.
 
+Over the measured window of the run ``workload`` the lanes were busy in
+95% of their cycles, and the ingress took 4070 bytes per thousand cycles.
+About half of the rest is lost while a lane waits for a context. Its
+stream's next beat then stops the ingress port, so every other lane runs dry
+once its lookahead and ingress buffer are empty. Such waits come mostly from
+a loaded successor that gives way to the other lane's run, whose load then
+takes about 400 cycles after its first beat arrives.
+
 Latency
 ~~~~~~~
 
 =============================================  ======
 step                                           cycles
 =============================================  ======
-ingress port register and lookup               3
+ingress pin and channel mouth registers        2
+ingress buffer and lookup                      3
 ingress serializer and link registers          3
 partition input register to the lookahead      1
 trie search of the last beat (8 bytes)         16
 last token, FLUSH and the packer word          2
 egress arbiter and link registers              2
 egress assembly and port register              3
-total                                          30
+total                                          32
 =============================================  ======
 
 The lane's unit bench measured 17 cycles from the last ingress transfer of

@@ -81,9 +81,12 @@ class ChannelEncoder:
                 | (self.generation << 23))
 
     def context_words(self):
-        words = [int.from_bytes(self.history[8 * w:8 * w + 8], "little")
-                 for w in range(HISTORY_WORDS)]
-        return words + list(self.rows)
+        history = [int.from_bytes(self.history[8 * w:8 * w + 8], "little")
+                   for w in range(HISTORY_WORDS)]
+        words = []
+        for group in range(HISTORY_WORDS):
+            words += [self.rows[2 * group], history[group], self.rows[2 * group + 1]]
+        return words
 
     def load(self, state, words):
         if state >> 31 or len(words) != CONTEXT_WORDS:
@@ -93,8 +96,8 @@ class ChannelEncoder:
         self.write_pointer = (state >> 13) & 0x3FF
         self.generation = (state >> 23) & 0xFF
         self.history = bytearray(b"".join(
-            w.to_bytes(8, "little") for w in words[:HISTORY_WORDS]))
-        self.rows = list(words[HISTORY_WORDS:])
+            w.to_bytes(8, "little") for w in words[1::3]))
+        self.rows = [words[3 * (row // 2) + 2 * (row % 2)] for row in range(TRIE_ROWS)]
 
     def _send_codeword(self, writer, codeword):
         while codeword >= (1 << self.codeword_size):

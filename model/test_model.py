@@ -73,9 +73,10 @@ def test_two_bytes():
 
     # node ab is codeword 4 at address 1 in row h(0x261, 0x62) = 0x62 ^ 0x0B ^ 0x80
     words = encoder.context_words()
-    assert words[128 + 0xE9] == 0x804C2C4040040000
-    assert sum(1 for word in words[128:] if word) == 1
-    assert words[0] == 0x6261
+    rows = [words[3 * (row // 2) + 2 * (row % 2)] for row in range(256)]
+    assert rows[0xE9] == 0x804C2C4040040000
+    assert sum(1 for row in rows if row) == 1
+    assert words[1] == 0x6261
 
 
 def test_repeat_of_pending_insertion():

@@ -29,75 +29,88 @@ module lzjh_shadow
 
   localparam int BUFFER_BITS = $clog2(CONTEXT_CREDITS);
   localparam int CREDIT_BITS = $clog2(CONTEXT_CREDITS + 1);
+  localparam int QUEUE_DEPTH = 5;
+  // the queue counts reach the depth plus the two words of an odd step
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH + 3);
 
   logic                   busy;
   logic                   draining;
   logic                   mode_unload;
   logic                   mode_load;
   logic                   mode_clear;
-  logic [9:0]             read_row;
-  logic [9:0]             write_row;
+  logic [8:0]             read_row;
+  logic [8:0]             write_row;
   logic [CREDIT_BITS-1:0] unload_credits;
+  logic [QUEUE_BITS-1:0]  unload_pending;
+  logic [CREDIT_BITS-1:0] unload_credits_next;
 
   logic                   mode_write;
-  logic                   read_word_start;
-  logic                   write_word_end;
+  logic [1:0]             read_words;
+  logic [1:0]             write_words;
   logic                   read_ready;
   logic                   write_ready;
   logic                   steps_finished;
   logic                   read_step;
   logic                   write_step;
   logic                   issue;
-  logic                   reserve;
-  logic                   pop;
-  logic [8:0]             step_row;
+  logic [1:0]             reserve;
+  logic [1:0]             pop;
+  logic [7:0]             step_row;
 
   logic [63:0]            buffer [CONTEXT_CREDITS];
   logic [BUFFER_BITS-1:0] write_pointer;
   logic [BUFFER_BITS-1:0] read_pointer;
   logic [CREDIT_BITS-1:0] buffer_count;
+  logic [CREDIT_BITS-1:0] load_owed;
+  logic [CREDIT_BITS-1:0] load_due;
   logic [63:0]            head;
-  logic [63:0]            write_word;
+  logic [63:0]            second;
+  logic [31:0]            history_word;
+  logic [63:0]            trie_word;
 
   logic                   request_valid;
   logic                   request_write;
-  logic                   request_trie;
   logic [7:0]             request_address;
-  logic [63:0]            request_wdata;
+  logic [31:0]            request_history;
+  logic [63:0]            request_trie;
   logic                   request_clk;
 
   logic                   read_1;
   logic                   read_2;
-  logic                   trie_2;
-  logic                   high_2;
+  logic                   odd_2;
   logic                   read_3;
-  logic                   trie_3;
-  logic                   high_3;
-  logic                   load_low;
-  logic                   load_high;
+  logic                   odd_3;
   logic                   low_clk;
-  logic                   high_clk;
-  logic [31:0]            unload_low;
-  logic [31:0]            unload_high;
+  logic [31:0]            history_low;
 
-  // step selection
+  logic [63:0]            queue [QUEUE_DEPTH];
+  logic [QUEUE_BITS-1:0]  queue_count;
+  logic [QUEUE_BITS-1:0]  queue_kept;
+  logic [1:0]             queue_push;
+  logic [63:0]            push_first;
+  logic [63:0]            push_second;
+  logic                   queue_send;
+
+  // A step reads or writes history row n and trie row n together. Steps 2j
+  // and 2j + 1 carry context words 3j (trie row 2j), 3j + 1 (history rows 2j
+  // and 2j + 1) and 3j + 2 (trie row 2j + 1), so an odd step moves two words.
   assign mode_write = mode_load | mode_clear;
-  assign read_word_start = read_row[8] | ~read_row[0];
-  assign write_word_end = write_row[8] | write_row[0];
+  assign read_words = read_row[0] ? 2'd2 : 2'd1;
+  assign write_words = write_row[0] ? 2'd2 : 2'd1;
 
   // A row is written only after its old word has been read. Reads go first,
-  // as far as the unload credits allow, and writes take the other cycles.
-  assign read_ready = mode_unload & ~read_row[9] & (~read_word_start | (unload_credits != '0));
-  assign write_ready = mode_write & ~write_row[9] & (mode_clear | (buffer_count != '0))
+  // as far as the unload queue has room, and writes take the other cycles.
+  assign read_ready = mode_unload & ~read_row[8] & (unload_pending + QUEUE_BITS'(read_words) <= QUEUE_BITS'(QUEUE_DEPTH));
+  assign write_ready = mode_write & ~write_row[8] & (mode_clear | (buffer_count >= CREDIT_BITS'(2)))
                      & (~mode_unload | (write_row < read_row));
-  assign steps_finished = (~mode_unload | read_row[9]) & (~mode_write | write_row[9]);
+  assign steps_finished = (~mode_unload | read_row[8]) & (~mode_write | write_row[8]);
 
   assign read_step = busy & ~draining & read_ready;
   assign write_step = busy & ~draining & write_ready & ~read_ready;
   assign issue = read_step | write_step;
-  assign reserve = read_step & read_word_start;
-  assign pop = write_step & mode_load & write_word_end;
-  assign step_row = write_step ? write_row[8:0] : read_row[8:0];
+  assign reserve = read_step ? read_words : 2'd0;
+  assign pop = (write_step && mode_load) ? write_words : 2'd0;
+  assign step_row = write_step ? write_row[7:0] : read_row[7:0];
 
   // sequencer
   always_ff @(posedge clk or negedge rst_n) begin
@@ -122,17 +135,17 @@ module lzjh_shadow
           write_row <= '0;
         end
       end else if (draining) begin
-        if (!request_valid && !read_2 && !read_3) begin
+        if (!request_valid && !read_2 && !read_3 && unload_pending == '0) begin
           busy <= 1'b0;
           draining <= 1'b0;
           done <= 1'b1;
         end
       end else begin
         if (read_step) begin
-          read_row <= read_row + 10'd1;
+          read_row <= read_row + 9'd1;
         end
         if (write_step) begin
-          write_row <= write_row + 10'd1;
+          write_row <= write_row + 9'd1;
         end
         if (steps_finished) begin
           draining <= 1'b1;
@@ -141,31 +154,37 @@ module lzjh_shadow
     end
   end
 
-  // unload credits
+  // words read or being read but not yet sent, and the credits for sending
+  assign unload_credits_next = unload_credits - CREDIT_BITS'(queue_send) + CREDIT_BITS'(unload_credit);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       unload_credits <= CREDIT_BITS'(CONTEXT_CREDITS);
+      unload_pending <= '0;
     end else begin
-      unload_credits <= unload_credits - CREDIT_BITS'(reserve) + CREDIT_BITS'(unload_credit);
+      unload_credits <= unload_credits_next;
+      unload_pending <= unload_pending + QUEUE_BITS'(reserve) - QUEUE_BITS'(queue_send);
     end
   end
 
-  // load buffer
+  // load buffer; an odd step frees two words, whose credits go back one a cycle
+  assign load_due = load_owed + CREDIT_BITS'(pop);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
       buffer_count <= '0;
+      load_owed <= '0;
       load_credit <= 1'b0;
     end else begin
       if (load_valid) begin
         write_pointer <= write_pointer + 1'b1;
       end
-      if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
-      end
+      read_pointer <= read_pointer + BUFFER_BITS'(pop);
       buffer_count <= buffer_count + CREDIT_BITS'(load_valid) - CREDIT_BITS'(pop);
-      load_credit <= pop;
+      load_owed <= load_due - CREDIT_BITS'(load_due != '0);
+      load_credit <= load_due != '0;
     end
   end
 
@@ -188,30 +207,35 @@ module lzjh_shadow
   end
 
   assign head = buffer[read_pointer];
+  assign second = buffer[read_pointer + 1'b1];
 
-  // request register
+  // write data of the step: an even step takes the trie word at the head and
+  // the low half of the history word behind it, an odd step the high half of
+  // the history word at the head and the trie word behind it
   always_comb begin
-    write_word = head;
-    if (!write_row[8] && write_row[0]) begin
-      write_word[31:0] = head[63:32];
-    end
     if (mode_clear) begin
-      write_word = '0;
+      history_word = '0;
+      trie_word = '0;
+    end else if (write_row[0]) begin
+      history_word = head[63:32];
+      trie_word = second;
+    end else begin
+      history_word = second[31:0];
+      trie_word = head;
     end
   end
 
+  // request register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
       request_write <= 1'b0;
-      request_trie <= 1'b0;
       request_address <= '0;
     end else begin
       request_valid <= issue;
       if (issue) begin
         request_write <= write_step;
-        request_trie <= step_row[8];
-        request_address <= step_row[7:0];
+        request_address <= step_row;
       end
     end
   end
@@ -224,17 +248,18 @@ module lzjh_shadow
   );
 
   always_ff @(posedge request_clk) begin
-    request_wdata <= write_word;
+    request_history <= history_word;
+    request_trie <= trie_word;
   end
 
-  assign history_enable = request_valid & ~request_trie;
+  assign history_enable = request_valid;
   assign history_write = request_write;
   assign history_address = request_address;
-  assign history_wdata = request_wdata[31:0];
-  assign trie_enable = request_valid & request_trie;
+  assign history_wdata = request_history;
+  assign trie_enable = request_valid;
   assign trie_write = request_write;
   assign trie_address = request_address;
-  assign trie_wdata = request_wdata;
+  assign trie_wdata = request_trie;
 
   // read data tracking
   assign read_1 = request_valid & ~request_write;
@@ -242,59 +267,67 @@ module lzjh_shadow
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_2 <= 1'b0;
-      trie_2 <= 1'b0;
-      high_2 <= 1'b0;
+      odd_2 <= 1'b0;
       read_3 <= 1'b0;
-      trie_3 <= 1'b0;
-      high_3 <= 1'b0;
-      unload_valid <= 1'b0;
+      odd_3 <= 1'b0;
     end else begin
       read_2 <= read_1;
-      trie_2 <= request_trie;
-      high_2 <= request_address[0];
+      odd_2 <= request_address[0];
       read_3 <= read_2;
-      trie_3 <= trie_2;
-      high_3 <= high_2;
-      unload_valid <= load_high;
+      odd_3 <= odd_2;
     end
   end
 
-  // unload word
-  assign load_low = read_3 & (trie_3 | ~high_3);
-  assign load_high = read_3 & (trie_3 | high_3);
-
   clock_gate u_low_gate (
     .clk       (clk),
-    .enable    (load_low),
+    .enable    (read_3 && !odd_3),
     .test_mode (test_mode),
     .gated_clk (low_clk)
   );
 
-  clock_gate u_high_gate (
-    .clk       (clk),
-    .enable    (load_high),
-    .test_mode (test_mode),
-    .gated_clk (high_clk)
-  );
-
   always_ff @(posedge low_clk) begin
-    unload_low <= trie_3 ? trie_rdata[31:0] : history_rdata;
+    history_low <= history_rdata;
   end
 
-  always_ff @(posedge high_clk) begin
-    unload_high <= trie_3 ? trie_rdata[63:32] : history_rdata;
+  // unload queue; its first entry is the output register, sent with a credit
+  assign queue_push = !read_3 ? 2'd0 : (odd_3 ? 2'd2 : 2'd1);
+  assign push_first = odd_3 ? {history_rdata, history_low} : trie_rdata;
+  assign push_second = trie_rdata;
+  assign queue_send = unload_valid;
+  assign queue_kept = queue_count - QUEUE_BITS'(queue_send);
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      if (QUEUE_BITS'(entry) == queue_kept && queue_push != 2'd0) begin
+        queue[entry] <= push_first;
+      end else if (QUEUE_BITS'(entry) == queue_kept + 1'b1 && queue_push == 2'd2) begin
+        queue[entry] <= push_second;
+      end else if (queue_send && entry + 1 < QUEUE_DEPTH) begin
+        queue[entry] <= queue[(entry + 1) % QUEUE_DEPTH];
+      end
+    end
   end
 
-  assign unload_data = {unload_high, unload_low};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+      unload_valid <= 1'b0;
+    end else begin
+      queue_count <= queue_kept + QUEUE_BITS'(queue_push);
+      unload_valid <= ((queue_kept + QUEUE_BITS'(queue_push)) != '0) && (unload_credits_next != '0);
+    end
+  end
+
+  assign unload_data = queue[0];
 
 `ifndef SYNTHESIS
   shadow_command_idle : assert property (@(posedge clk) disable iff (!rst_n) cmd_valid |-> !busy);
   shadow_command_legal : assert property (@(posedge clk) disable iff (!rst_n)
     cmd_valid |-> (cmd_unload | cmd_load | cmd_clear) && !(cmd_load && cmd_clear));
   shadow_buffer_overflow : assert property (@(posedge clk) disable iff (!rst_n)
-    load_valid |-> (buffer_count != CREDIT_BITS'(CONTEXT_CREDITS)) || pop);
+    load_valid |-> (buffer_count != CREDIT_BITS'(CONTEXT_CREDITS)) || (pop != 2'd0));
   shadow_unload_credit_overflow : assert property (@(posedge clk) disable iff (!rst_n)
-    unload_credit |-> (unload_credits != CREDIT_BITS'(CONTEXT_CREDITS)) || reserve);
+    unload_credit |-> (unload_credits != CREDIT_BITS'(CONTEXT_CREDITS)) || queue_send);
 `endif
 
 endmodule
