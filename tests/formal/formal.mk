@@ -1,0 +1,48 @@
+FORMAL_BUILD := $(BUILD)/formal
+SBY ?= sby
+MUTANT_PROOFS := m1 m3 m9
+MUTANT_TASKS := prove planted cover
+MUTANT_RTL_m1 := lzjh_pkg.sv lzjh_trie_search.sv
+MUTANT_RTL_m3 := lzjh_pkg.sv lzjh_trie_search.sv lzjh_match_extend.sv
+MUTANT_RTL_m9 := clock_gate.sv lzjh_slot.sv
+MUTANT_RESULTS := $(foreach proof,$(MUTANT_PROOFS),$(foreach task,$(MUTANT_TASKS),$(FORMAL_BUILD)/$(proof)/$(task).result))
+
+# proof folders
+#
+# Each takes the RTL from rtl/ and patches in the mutant beside the design's logic, with the
+# signals that the harness observes. A patch that no longer applies stops the target, because
+# the RTL it argues about has changed.
+.PHONY: mutant-prepare
+mutant-prepare:
+	for proof in $(MUTANT_PROOFS); do \
+	  rm -rf $(FORMAL_BUILD)/$$proof; \
+	  mkdir -p $(FORMAL_BUILD)/$$proof; \
+	done
+	$(foreach proof,$(MUTANT_PROOFS), \
+	  cp $(addprefix rtl/,$(MUTANT_RTL_$(proof))) $(filter-out %.patch,$(wildcard tests/formal/mutants/$(proof)/*)) $(FORMAL_BUILD)/$(proof)/; \
+	  for change in $(wildcard tests/formal/mutants/$(proof)/*.patch); do \
+	    patch --quiet --fuzz=0 -p1 -d $(FORMAL_BUILD)/$(proof) -i $(ROOT)/$$change; \
+	  done;)
+
+# one task
+#
+# The solver's exit code is 0 for a pass and 2 for a failed assertion or an unreached cover.
+# Anything else (a missing tool, an error, unknown, a timeout) counts as a failure of the task.
+$(MUTANT_RESULTS): $(FORMAL_BUILD)/%.result: mutant-prepare
+	start=$$(date +%s); \
+	  status=0; \
+	  (cd $(FORMAL_BUILD)/$(*D) && $(SBY) -f $(*D).sby $(*F)) > $(FORMAL_BUILD)/$*.log 2>&1 || status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  case $$status in 0) outcome=PASS;; 2) outcome=FAIL;; *) outcome="ERROR (exit code $$status)";; esac; \
+	  case $(*F) in planted) required=FAIL;; *) required=PASS;; esac; \
+	  if [ "$$outcome" = $$required ]; then verdict="as required"; else verdict="MISMATCH, $$required required"; fi; \
+	  echo "$(*D) $(*F): $$outcome, $$verdict, $$seconds s" > $@
+
+# proofs that the partition's mutants 1, 3 and 9 change nothing that the partition uses
+#
+# A proof counts only when its prove task passes, its planted fault fails and its cover is
+# reached. The nine tasks take a few seconds each.
+.PHONY: mutant-proofs
+mutant-proofs: $(MUTANT_RESULTS)
+	cat $^
+	! grep -q MISMATCH $^

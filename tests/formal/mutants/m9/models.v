@@ -1,0 +1,20 @@
+// the kit's clock gate: the enable is latched while the clock is low
+module sg13g2_slgcp_1 (input CLK, input GATE, input SCE, output GCLK);
+  reg enable_latched;
+  always @* if (!CLK) enable_latched = GATE | SCE;
+  assign GCLK = CLK & enable_latched;
+endmodule
+
+// the SRAMs as the kit's model behaves at its output: the word changes only at
+// a read (A_MEN and A_REN, which the wrapper drives as enable & ~write), to any value
+module sram_256x64 (input clk, input enable, input write, input [7:0] address, input [63:0] wdata,
+                    input [63:0] mask, output reg [63:0] rdata);
+  (* anyseq *) wire [63:0] value;
+  always @(posedge clk) if (enable & ~write) rdata <= value;
+endmodule
+
+module sram_256x32 (input clk, input enable, input write, input [7:0] address, input [31:0] wdata,
+                    input [31:0] mask, output reg [31:0] rdata);
+  (* anyseq *) wire [31:0] value;
+  always @(posedge clk) if (enable & ~write) rdata <= value;
+endmodule
