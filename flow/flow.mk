@@ -16,6 +16,8 @@ STDCELL_SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 # the scripts that a level's layout stages run: those that its settings name, and those that they source
 SCRIPT_REFERENCES = $(sort $(patsubst %,flow/scripts/%,$(notdir $(shell grep -ho '[a-z_]*\.tcl' $(1)))))
 FLOW_SCRIPTS_OF = $(call SCRIPT_REFERENCES,$(call SCRIPT_REFERENCES,flow/$(1)/config.mk) flow/$(1)/config.mk)
+# a layout stage's inputs beside its database: settings, both modes' constraints and the scripts
+FLOW_STAGE_INPUTS = flow/$(1)/config.mk constraints/$(1)/func.sdc constraints/$(1)/shift.sdc $(LAYOUT_HOOKS) $(call FLOW_SCRIPTS_OF,$(1))
 
 .PHONY: FORCE
 FORCE:
@@ -45,7 +47,7 @@ $(FLOW_BUILD)/%/synth.v: $(FLOW_BUILD)/%/synth.sum
 	SYNTH_RTL="$(SYNTH_RTL_$*)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$*)" \
 	SYNTH_LIBERTY="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" \
 	SYNTH_LEF="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)" \
-	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(TOOL_THREADS) SYNTH_EFFORT=medium LANGHOLM_FLOW=1 \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(TOOL_THREADS) SYNTH_EFFORT=medium \
 	$(SYNTH) > $(FLOW_BUILD)/$*/synth.log 2>&1
 
 .PHONY: synth $(addprefix synth-,$(LEVELS))
@@ -56,10 +58,20 @@ $(addprefix synth-,$(LEVELS)): synth-%: $(FLOW_BUILD)/%/synth.v
 SRAM_FAST_LIBS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 SRAM_TYP_LIBS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 FLOW_RESULTS = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
-FLOW_ENV = ROOT=$(ROOT) FLOW_SCRIPTS=$(ROOT)/flow/scripts LANGHOLM_FLOW=1 \
+FLOW_ENV = ROOT=$(ROOT) FLOW_SCRIPTS=$(ROOT)/flow/scripts FLOW_SRAM_SLOW_LIBS="$(FLOW_SRAM_SLOW_LIBS)" \
 	SRAM_LEFS="$(SRAM_LEFS)" SRAM_GDS="$(SRAM_GDS)" SRAM_SLOW_LIBS="$(SRAM_SLOW_LIBS)" SRAM_FAST_LIBS="$(SRAM_FAST_LIBS)" SRAM_TYP_LIBS="$(SRAM_TYP_LIBS)" \
 	PARTITION_VIEWS=$(abspath $(FLOW_BUILD))/lzjh_partition/abstract PARTITION_GDS=$(abspath $(FLOW_BUILD))/lzjh_partition/final.gds
 FLOW_STAGE = flock $(abspath $(FLOW_BUILD))/$(1).lock env $(FLOW_ENV) $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(abspath $(FLOW_BUILD))/$(1)
+
+# the SRAMs' slow views for the layout steps, with 0.45 ns of slew at every input pin
+#
+# The SRAMs' input slew tables end at 0.48 ns at the typical corner and 0.38 ns at the fast one,
+# while the slow view allows 0.5952 ns, and the layout steps repair slew at the slow corner. A pin
+# within 0.45 ns there stays within the tables at the other corners.
+FLOW_SRAM_SLOW_LIBS := $(foreach macro,$(SRAM_MACROS),$(abspath $(FLOW_BUILD))/libs/$(macro)_slow_1p08V_125C.lib)
+$(abspath $(FLOW_BUILD))/libs/%_slow_1p08V_125C.lib: $(SRAM_DIR)/lib/%_slow_1p08V_125C.lib
+	mkdir -p $(dir $@)
+	sed -E 's/(max_transition *: *)"[0-9.]+"/\1"0.45"/' $< > $@
 
 # the top is floorplanned around the partition's abstract
 FLOORPLAN_INPUTS_lzjh_partition :=
@@ -69,8 +81,8 @@ FLOORPLAN_INPUTS_langholm_cmp := $(FLOW_BUILD)/lzjh_partition/abstract/lzjh_part
 	flow/langholm_cmp/cipher_pin_order.txt
 
 .SECONDEXPANSION:
-$(FLOW_BUILD)/%/floorplan.sum: $(FLOW_BUILD)/%/synth.v $$(FLOORPLAN_INPUTS_$$*) FORCE
-	$(call checksums,,flow/$*/config.mk constraints/$*/func.sdc $(call FLOW_SCRIPTS_OF,$*))
+$(FLOW_BUILD)/%/floorplan.sum: $(FLOW_BUILD)/%/synth.v $$(FLOORPLAN_INPUTS_$$*) $(FLOW_SRAM_SLOW_LIBS) FORCE
+	$(call checksums,,$(call FLOW_STAGE_INPUTS,$*))
 
 $(FLOW_BUILD)/%/floorplan.odb: $(FLOW_BUILD)/%/floorplan.sum
 	mkdir -p $(call FLOW_RESULTS,$*)
@@ -81,7 +93,7 @@ $(FLOW_BUILD)/%/floorplan.odb: $(FLOW_BUILD)/%/floorplan.sum
 	cp $(call FLOW_RESULTS,$*)/2_floorplan.odb $@
 
 $(FLOW_BUILD)/%/place.sum: $(FLOW_BUILD)/%/floorplan.odb FORCE
-	$(call checksums,,flow/$*/config.mk constraints/$*/func.sdc $(call FLOW_SCRIPTS_OF,$*))
+	$(call checksums,,$(call FLOW_STAGE_INPUTS,$*))
 
 $(FLOW_BUILD)/%/place.odb: $(FLOW_BUILD)/%/place.sum
 	$(call FLOW_STAGE,$*) do-place do-3_6_place_repair_timing > $(FLOW_BUILD)/$*/place.log 2>&1
@@ -90,7 +102,7 @@ $(FLOW_BUILD)/%/place.odb: $(FLOW_BUILD)/%/place.sum
 
 # clock tree, global and detailed routing, fill and the final views
 $(FLOW_BUILD)/%/cts.sum: $(FLOW_BUILD)/%/place.odb FORCE
-	$(call checksums,,flow/$*/config.mk constraints/$*/func.sdc $(call FLOW_SCRIPTS_OF,$*))
+	$(call checksums,,$(call FLOW_STAGE_INPUTS,$*))
 
 $(FLOW_BUILD)/%/cts.odb: $(FLOW_BUILD)/%/cts.sum
 	rm -f $(call FLOW_RESULTS,$*)/[4-6]_* $(call FLOW_RESULTS,$*)/3_place.*
@@ -157,15 +169,23 @@ ABSTRACT := $(FLOW_BUILD)/lzjh_partition/abstract
 STDCELL_LIB_slow := $(STDCELL_SLOW_LIB)
 STDCELL_LIB_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 STDCELL_LIB_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+#
+# The parasitics are extracted again with the technology's via resistances, and the slow and fast
+# views take the capacitance of the maximum and minimum RC corners, as the hand-off views do.
 $(ABSTRACT)/views.sum: $(FLOW_BUILD)/lzjh_partition/final.odb FORCE
-	$(call checksums,,flow/scripts/abstract.tcl constraints/lzjh_partition/func.sdc)
+	$(call checksums,,flow/scripts/abstract.tcl flow/scripts/views_spef.tcl constraints/lzjh_partition/func.sdc)
 
 $(ABSTRACT)/lzjh_partition.lef $(ABSTRACT)/lzjh_partition_slow.lib $(ABSTRACT)/lzjh_partition_typ.lib $(ABSTRACT)/lzjh_partition_fast.lib &: $(ABSTRACT)/views.sum
 	mkdir -p $(ABSTRACT)
 	grep -v '^set_driving_cell' constraints/lzjh_partition/func.sdc > $(ABSTRACT)/views.sdc
+	$(FLOW_ENV) STAGE_DB=$(abspath $(FLOW_BUILD))/lzjh_partition/final.odb TECH_LEF=$(TECH_LEF) RCX_RULES=$(RCX_RULES) \
+	  SPEF=$(abspath $(ABSTRACT))/nominal.spef $(PNR_SCRIPT) flow/scripts/views_spef.tcl > $(ABSTRACT)/spef.log 2>&1
 	for corner in slow typ fast; do \
+	  scale=$$(case $$corner in slow) echo $(RC_SCALE_slow);; typ) echo $(RC_SCALE_typ);; fast) echo $(RC_SCALE_fast);; esac); \
+	  sed "0,/^\*C_UNIT 1 PF/s//*C_UNIT $$scale PF/" $(ABSTRACT)/nominal.spef > $(ABSTRACT)/$$corner.spef; \
+	  grep -q "^\*C_UNIT $$scale PF" $(ABSTRACT)/$$corner.spef || exit 1; \
 	  $(FLOW_ENV) CORNER=$$corner STAGE_DB=$(abspath $(FLOW_BUILD))/lzjh_partition/final.odb STAGE_SDC=$(abspath $(ABSTRACT))/views.sdc \
-	  STAGE_SPEF=$(abspath $(FLOW_BUILD))/lzjh_partition/final.spef \
+	  STAGE_SPEF=$(abspath $(ABSTRACT))/$$corner.spef \
 	  STDCELL_LIB=$$(case $$corner in slow) echo $(STDCELL_LIB_slow);; typ) echo $(STDCELL_LIB_typ);; fast) echo $(STDCELL_LIB_fast);; esac) \
 	  VIEWS=$(abspath $(ABSTRACT)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PNR_SCRIPT) flow/scripts/abstract.tcl > $(ABSTRACT)/$$corner.log 2>&1 || exit 1; \

@@ -21,23 +21,14 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # test inputs
-# Functional mode selects the divided clock, closes the clock gates' test enables and the reset bypasses.
+# Functional mode selects the divided clock, closes the clock gates' test enables and the reset
+# bypasses, and deselects the scan inputs.
 set_case_analysis 0 [get_ports test_mode]
-# The flow leaves scan_en free so that shift paths get hold repair; sign-off holds it at 0.
-if {![info exists ::env(LANGHOLM_FLOW)]} {
-  set_case_analysis 0 [get_ports scan_en]
-}
+set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
-
-# The SRAMs' input slew tables end at 0.48 ns at the typical corner and 0.38 ns at the fast one,
-# which the flow, repairing at the slow corner against the cells' own limits, does not see. It
-# keeps every slew under 0.45 ns at the slow corner.
-if {[info exists ::env(LANGHOLM_FLOW)]} {
-  set_max_transition 0.45 [current_design]
-}
 
 set outside [at_mean_arrival core_clk]
 

@@ -8,7 +8,7 @@ export SDC_FILE = $(ROOT)/constraints/lzjh_partition/func.sdc
 # kit views
 export ADDITIONAL_LEFS = $(SRAM_LEFS)
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(FLOW_SRAM_SLOW_LIBS)
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_FAST_LIBS)
 export LIB_FILES = $(SLOW_LIB_FILES)
 
@@ -44,6 +44,10 @@ export CTS_ARGS = -max_skew 0.15
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/placing.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+# Late data read 5% slower than the tables: a margin over sign-off's reading of a quiet stage (1.01
+# of the tables), where the default for designs with clock gates, 1.15, read the routed partition
+# 1.7 ns worse than sign-off did and spent area on it.
+export TIMING_AIM_SHARE = 1.05
 export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_REPORT_METRICS = 1
@@ -57,6 +61,7 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_route.tcl
 export ROUTED_SETUP_MARGIN = 0.05
 export ROUTED_HOLD_MARGIN = 0.05
+export SHIFT_HOLD_REPAIR = 0
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # layout

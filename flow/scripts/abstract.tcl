@@ -9,9 +9,9 @@ foreach library $::env(SRAM_[string toupper $corner]_LIBS) {
   read_liberty $library
 }
 read_db $::env(STAGE_DB)
-unset -nocomplain ::env(LANGHOLM_FLOW)
+source $::env(LAYOUT_HOOKS)
 # the database keeps the layout tool's sign-off aim, whose margins would enter the views
-set_signoff_aim -off
+end_signoff_aim
 
 # routed timing, with the clock tree's latency in the view
 set ::clock_tree_built 1

@@ -3,6 +3,7 @@
 # A trunk is a clock net that drives no flop, latch, clock gate, SRAM or partition: every load is a
 # buffer or inverter of the tree, or a data input of the clock mux. The tree is followed from the
 # core_clk port through those cells and through clock gates.
+source $::env(LAYOUT_HOOKS)
 set block [ord::get_db_block]
 set queue [list [[$block findBTerm core_clk] getNet]]
 set seen {}
@@ -46,7 +47,7 @@ while {[llength $queue]} {
     }
   }
   if {$tree_only && $loads} {
-    set_net_routing -layers Metal4-Metal5 [get_nets [$net getName]]
+    route_on_layers [$net getName] Metal4-Metal5
     incr trunks
   }
 }

@@ -8,7 +8,8 @@ source $::env(ROOT)/constraints/$::env(DESIGN_NAME)/func.sdc
 set_propagated_clock [all_clocks]
 
 # Later steps and repairs read timing as sign-off does; the setting is kept in the database.
-set_signoff_aim
+source $::env(LAYOUT_HOOKS)
+aim_at_signoff $::env(TIMING_AIM_SHARE)
 estimate_parasitics -placement
 repair_timing_helper
 source $::env(FLOW_SCRIPTS)/placing.tcl

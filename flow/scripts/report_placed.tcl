@@ -4,7 +4,6 @@ foreach library $::env(LIBS) {
 }
 read_db $::env(STAGE_DB)
 # timed as sign-off reads the constraints, with scan_en held
-unset -nocomplain ::env(LANGHOLM_FLOW)
 read_sdc $::env(STAGE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement

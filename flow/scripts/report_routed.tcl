@@ -3,9 +3,9 @@ foreach library $::env(LIBS) {
   read_liberty $library
 }
 read_db $::env(STAGE_DB)
+source $::env(LAYOUT_HOOKS)
 # the database keeps the layout tool's sign-off aim, whose margins sign-off does not apply
-set_signoff_aim -off
-unset -nocomplain ::env(LANGHOLM_FLOW)
+end_signoff_aim
 set ::clock_tree_built 1
 read_sdc $::env(STAGE_SDC)
 set_propagated_clock [all_clocks]

@@ -2,13 +2,15 @@
 #
 # Leaving every fourth Metal4 and Metal5 track out of the track grid keeps wires off their lines,
 # but not the detailed router's short jogs and via pads. A thin obstruction on each reserved line
-# closes them; the tracks beside it keep more than the layer's spacing from it. Global routing runs
-# without them, since it would count several tracks lost to each.
+# closes them. It is as wide as the layers' minimum wire, 0.2 um, so that a chip wire of that width
+# on the line keeps the layers' spacing from every block wire; the tracks beside it keep more than
+# that spacing from it. Global routing runs without them, since it would count several tracks lost
+# to each.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set half [expr {round(0.05 * $dbu)}]
+set half [expr {round(0.1 * $dbu)}]
 set lines 0
 foreach {layer_name pitch} {Metal4 1.92 Metal5 1.68} {
   set layer [$tech findLayer $layer_name]
