@@ -20,9 +20,11 @@ include model/model.mk
 include model/murphi/murphi.mk
 include tb/bench.mk
 include flow/flow.mk
+include flow/views.mk
 include scripts/layout_rules.mk
 include scripts/flat.mk
 include tests/gate/gate.mk
+include tests/formal/formal.mk
 
 # lint
 LINT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
