@@ -19,6 +19,7 @@ include tools/tools.mk
 include model/model.mk
 include model/murphi/murphi.mk
 include tb/bench.mk
+include tb/accounting.mk
 include flow/flow.mk
 include flow/views.mk
 include scripts/layout_rules.mk

@@ -21,6 +21,7 @@
     "rtl/cmp_channel_lookup.sv",
     "rtl/cmp_counter_bank.sv",
     "rtl/cmp_byte_counters.sv",
+    "rtl/cmp_ingress_port.sv",
     "rtl/cmp_ingress.sv",
     "rtl/cmp_egress.sv",
     "rtl/cmp_scheduler.sv",
@@ -57,6 +58,7 @@
       "tb/stream_monitor.sv",
       "tb/axi_memory.sv",
       "tb/axil_driver.sv",
+      "tb/ingress_stall.sv",
       "tb/langholm_cmp_tb.sv"
     ],
     "inc": [],
@@ -69,7 +71,7 @@
       "+test=incompressible",
       "+test=directed",
       "+test=tagwrap",
-      "+test=flow",
+      "+test=flow +ingress_stall",
       "+test=errors",
       "+test=registers",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",

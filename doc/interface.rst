@@ -51,6 +51,35 @@ channel, after the last beat of every predecessor they name. Beats of
 different channels may interleave, but at most eight channels (one a lane)
 may be inside a packet at one time.
 
+The port follows the AXI4-Stream handshake as seen at the pins. A beat is
+taken in every cycle in which ``in_valid`` and ``in_ready`` are both high,
+and in no other cycle. A beat that is offered must stay unchanged until it
+is taken, and ``in_ready`` may fall in any cycle, also while a beat is
+offered.
+
+Every ingress input goes into a register beside the pins with no logic in
+front of it, and ``in_ready`` is driven by a register there. A second
+register stage at the far end of the pin channel gives the wires along it a
+whole cycle in each direction. The ingress buffer behind these registers
+decides in each cycle whether ``in_ready`` is high two cycles later, and a
+beat taken at the port is written into the buffer two cycles after it is
+taken. The buffer sets ``in_ready`` high only while it has a free entry,
+after the current cycle, for each of the four beats that can reach it within
+the round trip, so every beat taken is kept. It reopens while it still holds
+beats for the three cycles before the first beat taken after the rise of
+``in_ready`` arrives, so that it does not run empty while the source offers
+beats.
+
+==============================================  ========
+quantity                                        value
+==============================================  ========
+ready latency, buffer decision to ``in_ready``  2 cycles
+beat latency, port to buffer                    2 cycles
+round trip                                      4 cycles
+skid depth                                      4 beats
+entries of the ingress buffer                   7 beats
+==============================================  ========
+
 Egress stream
 ~~~~~~~~~~~~~
 
@@ -240,6 +269,23 @@ allow. A load word for a row not yet read waits in the partition, and its
 credit returns after the row has been written. A bind is sent only while the
 shadow holds the new channel's context and no shadow operation is under way.
 After ``ctl_end_valid`` the old slot is the shadow.
+
+A load followed by an unload of the same shadow, with no bind in between,
+returns the 384 loaded words bit for bit. This includes bits 17:0 of the
+trie rows, which the context format holds at zero but the shadow stores as
+they are loaded.
+
+While ``egr_valid`` is 0, ``egr_lane``, ``egr_data``, ``egr_keep`` and
+``egr_last`` hold the values of the last word sent. Reset sets ``egr_last``
+to 0 and leaves the other three undefined until the first word.
+
+The partition synchronizes its ``rst_n`` again. With ``test_mode`` at 0, it
+leaves reset at the second rising edge of ``core_clk`` after its ``rst_n``
+rises. A transfer, credit pulse, command or bind presented at the first or
+second of these edges is lost, and one presented at the third edge is taken.
+While ``rst_n`` is low, and up to and including the second edge,
+``ing_credit``, ``egr_valid``, ``ctx_load_credit``, ``ctx_unload_valid``,
+``ctx_done`` and ``ctl_end_valid`` are 0.
 
 Resets
 ------

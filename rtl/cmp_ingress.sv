@@ -56,19 +56,38 @@ module cmp_ingress
   input  logic                                              count_ready
 );
 
+  // The port registers put a round trip of four cycles between the port
+  // buffer and the source, two from the buffer's decision to in_ready at the
+  // pin and two from the pin back to the buffer. The buffer keeps in_ready
+  // high only while the round trip's beats find room after the current cycle.
+  // It reopens while it still holds beats for the three cycles before the
+  // first new beat arrives, so that it does not run dry after a stall.
+  localparam int PORT_ROUND_TRIP = 4;
+  localparam int PORT_ENTRIES = 2 * PORT_ROUND_TRIP - 1;
+  localparam int PORT_INDEX_BITS = $clog2(PORT_ENTRIES + 1);
+
   // port registers
-  logic [1:0][63:0] port_data;
-  logic [1:0][3:0]  port_bytes;
-  logic [1:0][7:0]  port_channel;
-  logic [1:0]       port_last;
-  logic [1:0]       port_hint;
-  logic             port_read;
-  logic             port_write;
-  logic [1:0]       port_count;
-  logic [1:0]       port_count_next;
-  logic             port_push;
-  logic             port_pop;
-  logic [3:0]       in_bytes;
+  logic        accept_next;
+  logic        mouth_valid;
+  logic [63:0] mouth_data;
+  logic [7:0]  mouth_keep;
+  logic [7:0]  mouth_channel;
+  logic        mouth_last;
+  logic        mouth_hint;
+  logic [3:0]  mouth_bytes;
+
+  // port buffer
+  logic [PORT_ENTRIES-1:0][63:0] port_data;
+  logic [PORT_ENTRIES-1:0][3:0]  port_bytes;
+  logic [PORT_ENTRIES-1:0][7:0]  port_channel;
+  logic [PORT_ENTRIES-1:0]       port_last;
+  logic [PORT_ENTRIES-1:0]       port_hint;
+  logic [PORT_INDEX_BITS-1:0]    port_read;
+  logic [PORT_INDEX_BITS-1:0]    port_write;
+  logic [PORT_INDEX_BITS-1:0]    port_count;
+  logic [PORT_INDEX_BITS-1:0]    port_count_next;
+  logic                          port_push;
+  logic                          port_pop;
 
   logic [63:0]      head_data;
   logic [3:0]       head_bytes;
@@ -147,47 +166,72 @@ module cmp_ingress
   logic [PARTITIONS-1:0][LANE_BITS-1:0] partition_lane;
 
   // port
+  cmp_ingress_port u_port (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(in_valid),
+    .in_ready(in_ready),
+    .in_data(in_data),
+    .in_keep(in_keep),
+    .in_channel(in_channel),
+    .in_last(in_last),
+    .in_hint(in_hint),
+    .accept_next(accept_next),
+    .mouth_valid(mouth_valid),
+    .mouth_data(mouth_data),
+    .mouth_keep(mouth_keep),
+    .mouth_channel(mouth_channel),
+    .mouth_last(mouth_last),
+    .mouth_hint(mouth_hint)
+  );
+
+  // byte count
   always_comb begin
-    in_bytes = '0;
+    mouth_bytes = '0;
     for (int index = 0; index < 8; index++) begin
-      in_bytes = in_bytes + {3'b000, in_keep[index]};
+      mouth_bytes = mouth_bytes + {3'b000, mouth_keep[index]};
     end
   end
 
-  assign port_push = in_valid && in_ready;
+  // port buffer
+  // Every beat that reaches the mouth was taken at the pins and is written.
+  assign port_push = mouth_valid;
   assign head_data = port_data[port_read];
   assign head_bytes = port_bytes[port_read];
   assign head_channel = port_channel[port_read];
   assign head_last = port_last[port_read];
-  assign head_is_data = (port_count != 2'd0) && !port_hint[port_read];
-  assign port_count_next = port_count + {1'b0, port_push} - {1'b0, port_pop};
+  assign head_is_data = (port_count != '0) && !port_hint[port_read];
+  assign port_count_next = port_count + PORT_INDEX_BITS'(port_push) - PORT_INDEX_BITS'(port_pop);
+  assign accept_next = enable && (port_count_next <= PORT_INDEX_BITS'(PORT_ENTRIES - PORT_ROUND_TRIP));
 
   always_ff @(posedge clk) begin
     if (port_push) begin
-      port_data[port_write] <= in_data;
-      port_bytes[port_write] <= in_bytes;
-      port_channel[port_write] <= in_channel;
-      port_last[port_write] <= in_last;
-      port_hint[port_write] <= in_hint;
+      port_data[port_write] <= mouth_data;
+      port_bytes[port_write] <= mouth_bytes;
+      port_channel[port_write] <= mouth_channel;
+      port_last[port_write] <= mouth_last;
+      port_hint[port_write] <= mouth_hint;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      port_read <= 1'b0;
-      port_write <= 1'b0;
-      port_count <= 2'd0;
-      in_ready <= 1'b0;
+      port_read <= '0;
+      port_write <= '0;
+      port_count <= '0;
     end else begin
-      port_read <= port_read ^ port_pop;
-      port_write <= port_write ^ port_push;
+      if (port_pop) begin
+        port_read <= (port_read == PORT_INDEX_BITS'(PORT_ENTRIES - 1)) ? '0 : port_read + 1'b1;
+      end
+      if (port_push) begin
+        port_write <= (port_write == PORT_INDEX_BITS'(PORT_ENTRIES - 1)) ? '0 : port_write + 1'b1;
+      end
       port_count <= port_count_next;
-      in_ready <= enable && (port_count_next != 2'd2);
     end
   end
 
   // hints
-  assign hint_valid = (port_count != 2'd0) && port_hint[port_read];
+  assign hint_valid = (port_count != '0) && port_hint[port_read];
   assign hint_channel = head_channel;
   assign hint_predecessor = head_data[7:0];
 
@@ -442,7 +486,7 @@ module cmp_ingress
     ingress_buffer_overflow : assert property (@(posedge clk) disable iff (!rst_n) !(push_valid && (push_lane == LANE_INDEX_BITS'(lane)) && (buffer_count[lane] == 2'd2)));
   end
 
-  ingress_port_overflow : assert property (@(posedge clk) disable iff (!rst_n) !(port_push && (port_count == 2'd2)));
+  ingress_port_overflow : assert property (@(posedge clk) disable iff (!rst_n) !(port_push && (port_count == PORT_INDEX_BITS'(PORT_ENTRIES))));
 `endif
 
 endmodule

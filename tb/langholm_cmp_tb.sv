@@ -242,6 +242,13 @@ module langholm_cmp_tb;
     .rresp(s_axil_rresp)
   );
 
+  ingress_stall u_ingress_stall (
+    .clock(bench_clk),
+    .rst_n(rst_n),
+    .in_valid(in_valid),
+    .in_ready(in_ready)
+  );
+
   scoreboard board;
   lzjh_encoder encoders [256];
   string test = "workload";
@@ -256,6 +263,11 @@ module langholm_cmp_tb;
   bit failed [256];
   int last_of_stream [8];
   bit checks_on = 1'b0;
+
+  // measured window, and the point where bound probes print their figures
+  bit measuring = 1'b0;
+  string window_name = "";
+  event report_figures;
 
   // case files
   logic [159:0] case_packets [0:CASE_PACKETS - 1];
@@ -588,8 +600,12 @@ module langholm_cmp_tb;
     egress_end = 0;
     while (!u_ingress.mark_cycle.exists(1)) @(posedge bench_clk);
     egress_start = u_egress.accepted_bytes;
+    window_name = figure.substr(0, figure.len() - 18);
+    measuring = 1'b1;
     while (!u_ingress.mark_cycle.exists(2)) @(posedge bench_clk);
     egress_end = u_egress.accepted_bytes;
+    measuring = 1'b0;
+    -> report_figures;
     $display("FIGURE %s %0d", figure,
              rate(u_ingress.mark_bytes[2] - u_ingress.mark_bytes[1], u_ingress.mark_cycle[2] - u_ingress.mark_cycle[1]));
     if (egress_figure != "") begin
@@ -787,7 +803,7 @@ module langholm_cmp_tb;
       data[probe.reinit_index] = trie_hash(10'(probe.reinit_parent), address);
       row = {1'b1, tag, 10'(probe.reinit_parent), data[probe.reinit_index], 9'(FIRST_CODEWORD), 10'd0, 18'd0};
       encoders[channel].rows[address] = row;
-      u_memory.memory[(context_base + 32'(4096 * channel)) / 8 + 32'(128) + 32'(address)] = row;
+      u_memory.memory[(context_base + 32'(4096 * channel)) / 8 + 32'(3) * 32'(address[7:1]) + 32'(2) * 32'(address[0])] = row;
     end
     stale_clears = encoders[channel].stale_clears;
     u_ingress.push_hint(channel, host);
@@ -1698,8 +1714,16 @@ module langholm_cmp_tb;
 
   initial begin
     wait (go);
+    if (test == "ingress_stall") begin
+      u_ingress_stall.run();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (go);
     if (!(test inside {"workload", "incompressible", "tagwrap", "directed", "flow", "errors", "registers", "resets", "reset_bursts",
-                  "handover", "long_runs", "switching"})) begin
+                  "handover", "long_runs", "switching", "ingress_stall"})) begin
       error($sformatf("unknown test %s", test));
       finished = 1'b1;
     end
@@ -1727,11 +1751,15 @@ module langholm_cmp_tb;
     $display("test %s, core_clk %0.3f ns", test, period_ns);
 
     // power-up with both resets
+    // A random start can hold the partitions' reset low from time zero, which gives their
+    // reset registers no falling edge before the first clock, so assertions wait for that clock.
+    $assertoff;
     #(period_ns / 4.0);
     rst_n = 1'b0;
     s_axil_aresetn = 1'b0;
     repeat (2) @(posedge bench_clk);
     checks_on = 1'b1;
+    $asserton;
     repeat (RESET_CYCLES) @(posedge bench_clk);
     #(period_ns / 3.0);
     rst_n = 1'b1;
@@ -1741,11 +1769,15 @@ module langholm_cmp_tb;
 
     go = 1'b1;
     wait (finished);
+    // +ingress_stall adds the ingress stall test to the run of another test
+    if ($test$plusargs("ingress_stall")) u_ingress_stall.run();
 
     drain();
     wait_cycles(50);
     board.report_owed(cycle);
     $display("FIGURE cycles %0d", cycle);
+    -> report_figures;
+    @(posedge bench_clk);
     if (quiet_failures > 1) $display("ERROR: a port was active in reset in %0d checks, the first is shown above", quiet_failures);
     $display("context port: %0d read and %0d write bursts, %0d errors injected", u_memory.read_bursts, u_memory.write_bursts, u_memory.injected);
     if (u_memory.one_port) $display("context port served one burst at a time");
