@@ -1,8 +1,13 @@
 # the layout tool's own commands, under the names that the flow's scripts call
 
-# timing, repairs and reports read the design as sign-off does; share is the factor on late data
-proc aim_at_signoff {share} {
-  set_signoff_aim -share $share
+# timing, repairs and reports read the design as sign-off does: "tables" for sign-off by the
+# cells' tables on routed wires, as the project's sign-off reads slack, else the factor on late data
+proc aim_at_signoff {reading} {
+  if {$reading eq "tables"} {
+    set_signoff_aim -plain
+  } else {
+    set_signoff_aim -share $reading
+  }
 }
 
 # ends that reading, for reports and views that sign-off reads without its margins
@@ -19,4 +24,10 @@ proc repair_extracted {rules setup_margin hold_margin} {
 # a net that the router keeps on the given layers, such as "Metal4-Metal5"
 proc route_on_layers {net_name layers} {
   set_net_routing -layers $layers [get_nets $net_name]
+}
+
+# buffers the nets of ports held by case analysis, such as scan_en and test_mode, which the other
+# repairs leave with all their loads
+proc buffer_held_ports {} {
+  repair_design -case_ports
 }
