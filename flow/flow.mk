@@ -131,13 +131,21 @@ $(FLOW_BUILD)/%/final.odb $(FLOW_BUILD)/%/final.def $(FLOW_BUILD)/%/final.v $(FL
 # and the detailed router's last violation count
 ROUTED_LIBS_slow = $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS) $(ABSTRACT_LIBS_$(1))
 ROUTED_LIBS_fast = $(STDCELL_LIB_fast) $(SRAM_FAST_LIBS) $(if $(ABSTRACT_LIBS_$(1)),$(ABSTRACT)/lzjh_partition_fast.lib)
+#
+# The parasitics are extracted again with the technology's via resistances and scaled to each
+# corner's capacitance, as sign-off reads them.
 $(FLOW_BUILD)/%/routed_timing.rpt: $(FLOW_BUILD)/%/final.def
 	echo "level $*, routed, setup at the slow corner, hold at the fast corner, 5% derate" > $@.new
+	$(FLOW_ENV) STAGE_DB=$(abspath $(FLOW_BUILD))/$*/final.odb TECH_LEF=$(TECH_LEF) RCX_RULES=$(RCX_RULES) \
+	  SPEF=$(abspath $(FLOW_BUILD))/$*/routed_nominal.spef $(PNR_SCRIPT) flow/scripts/views_spef.tcl > $(FLOW_BUILD)/$*/routed_spef.log 2>&1
 	for corner in slow fast; do \
 	  check=$$([ $$corner = slow ] && echo setup || echo hold); \
+	  scale=$$([ $$corner = slow ] && echo $(RC_SCALE_slow) || echo $(RC_SCALE_fast)); \
+	  sed "0,/^\*C_UNIT 1 PF/s//*C_UNIT $$scale PF/" $(FLOW_BUILD)/$*/routed_nominal.spef > $(FLOW_BUILD)/$*/routed_$$corner.spef; \
+	  grep -q "^\*C_UNIT $$scale PF" $(FLOW_BUILD)/$*/routed_$$corner.spef || exit 1; \
 	  libs="$$([ $$corner = slow ] && echo '$(call ROUTED_LIBS_slow,$*)' || echo '$(call ROUTED_LIBS_fast,$*)')"; \
 	  $(FLOW_ENV) LIBS="$$libs" CHECK=$$check STAGE_DB=$(abspath $(FLOW_BUILD))/$*/final.odb \
-	  STAGE_SDC=$(ROOT)/constraints/$*/func.sdc STAGE_SPEF=$(abspath $(FLOW_BUILD))/$*/final.spef REPORT=$(abspath $@).new \
+	  STAGE_SDC=$(ROOT)/constraints/$*/func.sdc STAGE_SPEF=$(abspath $(FLOW_BUILD))/$*/routed_$$corner.spef REPORT=$(abspath $@).new \
 	  $(PNR_SCRIPT) flow/scripts/report_routed.tcl > $(FLOW_BUILD)/$*/routed_$$check.log 2>&1 || exit 1; \
 	done
 	echo "drc $$(grep -c 'violation type' $(FLOW_BUILD)/$*/reports/ihp-sg13g2/$*/base/5_route_drc.rpt || true)" >> $@.new
@@ -173,7 +181,7 @@ STDCELL_LIB_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 # The parasitics are extracted again with the technology's via resistances, and the slow and fast
 # views take the capacitance of the maximum and minimum RC corners, as the hand-off views do.
 $(ABSTRACT)/views.sum: $(FLOW_BUILD)/lzjh_partition/final.odb FORCE
-	$(call checksums,,flow/scripts/abstract.tcl flow/scripts/views_spef.tcl constraints/lzjh_partition/func.sdc)
+	$(call checksums,,flow/scripts/abstract.tcl flow/scripts/views_spef.tcl flow/scripts/via_resistance.tcl constraints/lzjh_partition/func.sdc)
 
 $(ABSTRACT)/lzjh_partition.lef $(ABSTRACT)/lzjh_partition_slow.lib $(ABSTRACT)/lzjh_partition_typ.lib $(ABSTRACT)/lzjh_partition_fast.lib &: $(ABSTRACT)/views.sum
 	mkdir -p $(ABSTRACT)

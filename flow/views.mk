@@ -8,7 +8,7 @@
 
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
-VIEW_SCRIPTS := $(sort $(wildcard flow/scripts/views_*))
+VIEW_SCRIPTS := $(sort $(wildcard flow/scripts/views_*)) flow/scripts/via_resistance.tcl
 VIEW_FINALS = $(foreach view,odb v gds,$(FLOW_BUILD)/$(1)/final.$(view))
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 GDS_LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map

@@ -44,10 +44,10 @@ export CTS_ARGS = -max_skew 0.15
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/placing.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
-# Late data read 5% slower than the tables: a margin over sign-off's reading of a quiet stage (1.01
-# of the tables), where the default for designs with clock gates, 1.15, read the routed partition
-# 1.7 ns worse than sign-off did and spent area on it.
-export TIMING_AIM_SHARE = 1.05
+# Late data read 5% slower than the tables. The layout tool's default for designs with clock gates,
+# 15%, read the routed partition 1.7 ns worse than sign-off did (run s1) and spent area on it;
+# repairs that read the tables alone left the partition's SRAM loops 0.3 ns short (run p8).
+export TIMING_AIM = 1.05
 export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_REPORT_METRICS = 1
@@ -59,7 +59,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
 export ROUTING_ADJUSTMENTS = Metal2 0.2 Metal3 0.2 Metal4-Metal5 0.05
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_route.tcl
-export ROUTED_SETUP_MARGIN = 0.05
+# Sign-off's slow corner reads 12% more wire capacitance than the repair's extraction at nominal
+# RC, which cost the partition's SRAM loops 0.3 ns (run p6).
+export ROUTED_SETUP_MARGIN = 0.2
 export ROUTED_HOLD_MARGIN = 0.05
 export SHIFT_HOLD_REPAIR = 0
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

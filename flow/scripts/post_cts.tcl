@@ -9,9 +9,14 @@ set_propagated_clock [all_clocks]
 
 # Later steps and repairs read timing as sign-off does; the setting is kept in the database.
 source $::env(LAYOUT_HOOKS)
-aim_at_signoff $::env(TIMING_AIM_SHARE)
+aim_at_signoff $::env(TIMING_AIM)
 estimate_parasitics -placement
 repair_timing_helper
+
+# Functional and shift mode both hold scan_en and test_mode, so their nets get their buffer trees
+# from a repair that takes ports under case analysis too. Made before the tree, it cost the
+# partition's SRAM loops 0.5 ns of setup (run p6).
+buffer_held_ports
 source $::env(FLOW_SCRIPTS)/placing.tcl
 detailed_placement
 check_placement -verbose

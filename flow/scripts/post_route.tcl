@@ -4,6 +4,8 @@
 # link wires too short. Each round here extracts, repairs setup, hold and limits, and routes the
 # changed nets again.
 source $::env(LAYOUT_HOOKS)
+source $::env(FLOW_SCRIPTS)/via_resistance.tcl
+use_lef_via_resistance $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
 source $::env(FLOW_SCRIPTS)/clock_trunks.tcl
 source $::env(FLOW_SCRIPTS)/padding.tcl
 repair_extracted $::env(RCX_RULES) $::env(ROUTED_SETUP_MARGIN) $::env(ROUTED_HOLD_MARGIN)

@@ -75,6 +75,29 @@ proc port_buffer {net location} {
 }
 set ::port_buffers 0
 
+# the output net of a buffer or an inverter, NULL for any other cell
+proc repeater_output {inst} {
+  set name [[$inst getMaster] getName]
+  if {[string match {sg13g2_buf_*} $name]} {
+    return [[$inst findITerm X] getNet]
+  }
+  if {[string match {sg13g2_inv_*} $name]} {
+    return [[$inst findITerm Y] getNet]
+  }
+  return NULL
+}
+
+# repeaters left without loads, last first, and their output nets
+proc remove_unloaded {cells} {
+  foreach inst $cells {
+    set output [repeater_output $inst]
+    if {$output ne "NULL" && [loads $output] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+  }
+}
+
 proc loads {net} {
   set count [llength [$net getBTerms]]
   foreach iterm [$net getITerms] {
@@ -147,11 +170,24 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   set input_net [buffered_input [$port getNet] [[lindex $members 0] getLocation]]
 
-  # the partition chains that the port fed
+  # the partition chains that the port fed, behind the buffers that placement's repair put on the way
   set partition_pins {}
-  foreach iterm [$input_net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
-      lappend partition_pins $iterm
+  set path_cells {}
+  set fanout [list $input_net]
+  while {[llength $fanout]} {
+    set net [lindex $fanout 0]
+    set fanout [lrange $fanout 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getType] eq "BLOCK"} {
+        lappend partition_pins $iterm
+      } elseif {[repeater_output $inst] ne "NULL"} {
+        lappend path_cells $inst
+        lappend fanout [repeater_output $inst]
+      }
     }
   }
 
@@ -176,6 +212,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       $iterm disconnect
       $iterm connect $previous
     }
+    remove_unloaded [lreverse $path_cells]
   } else {
     set output_bterm [$block findBTerm [string map {scan_in scan_out} $input_name]]
     set tied [$output_bterm getNet]
