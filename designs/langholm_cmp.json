@@ -59,6 +59,7 @@
       "tb/axi_memory.sv",
       "tb/axil_driver.sv",
       "tb/ingress_stall.sv",
+      "tb/egress_queues.sv",
       "tb/langholm_cmp_tb.sv"
     ],
     "inc": [],
@@ -71,7 +72,7 @@
       "+test=incompressible",
       "+test=directed",
       "+test=tagwrap",
-      "+test=flow +ingress_stall",
+      "+test=flow +ingress_stall +egress_queues",
       "+test=errors",
       "+test=registers",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",

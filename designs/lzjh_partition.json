@@ -53,6 +53,7 @@
       "tb/axi_memory.sv",
       "tb/axil_driver.sv",
       "tb/ingress_stall.sv",
+      "tb/egress_queues.sv",
       "tb/langholm_cmp_tb.sv"
     ],
     "inc": [],

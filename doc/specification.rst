@@ -394,9 +394,15 @@ Egress
 
 Each lane's 16-bit words are assembled into 64-bit beats in its own queue.
 A per-lane FIFO of packet ends holds the channel and output byte count of
-each packet. The port takes beats from the lanes in round-robin order, one
-beat at a time. The 256x64 egress buffer holds eight 32-word lane queues and
-is written only while the port stalls.
+each packet, for up to four packets. The ingress sends a packet's start,
+with its channel and lane, to the egress as it sends the packet's first
+beat to the lane. It holds one start at a time, which waits while that
+lane's FIFO is full, and no other packet starts meanwhile. A lane's words
+wait in its queue until the start of their packet has been taken, because
+a short packet can otherwise end before its entry exists. The port takes
+beats from the lanes in round-robin order, one beat at a time. The 256x64
+egress buffer holds eight 32-word lane queues and is written only while the
+port stalls.
 
 Byte counters
 -------------

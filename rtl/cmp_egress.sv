@@ -52,6 +52,7 @@ module cmp_egress
   logic [LANES-1:0]                       word_push;
   logic [LANES-1:0]                       word_pop;
   logic [LANES-1:0]                       take;
+  logic [LANES-1:0]                       start_missing;
   logic [LANES-1:0][15:0]                 next_data;
   logic [LANES-1:0]                       next_single;
   logic [LANES-1:0]                       next_last;
@@ -155,8 +156,12 @@ module cmp_egress
   end
 
   // word queues, bypassed while empty
+  // A packet's words wait in the queue until its start is noted. The ingress
+  // sends a packet's first beat before the start is taken here, so a short
+  // packet can end while its start still waits for room.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
+      start_missing[lane] = packet_end_write[lane] == packet_channel_write[lane];
       if (word_count[lane] != 4'd0) begin
         next_data[lane] = word_data[lane][word_read[lane]];
         next_single[lane] = word_single[lane][word_read[lane]];
@@ -166,7 +171,7 @@ module cmp_egress
         next_single[lane] = incoming_single[lane];
         next_last[lane] = incoming_last[lane];
       end
-      take[lane] = !beat_complete[lane] && (word_count[lane] != 4'd0 || incoming_valid[lane]);
+      take[lane] = !beat_complete[lane] && (word_count[lane] != 4'd0 || incoming_valid[lane]) && !start_missing[lane];
       word_pop[lane] = take[lane] && word_count[lane] != 4'd0;
       word_push[lane] = incoming_valid[lane] && !(take[lane] && word_count[lane] == 4'd0);
     end

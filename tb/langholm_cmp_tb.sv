@@ -249,6 +249,10 @@ module langholm_cmp_tb;
     .in_ready(in_ready)
   );
 
+  egress_queues u_egress_queues (
+    .clock(bench_clk)
+  );
+
   scoreboard board;
   lzjh_encoder encoders [256];
   string test = "workload";
@@ -1771,6 +1775,8 @@ module langholm_cmp_tb;
     wait (finished);
     // +ingress_stall adds the ingress stall test to the run of another test
     if ($test$plusargs("ingress_stall")) u_ingress_stall.run();
+    // +egress_queues adds the egress queue test to the run of another test
+    if ($test$plusargs("egress_queues")) u_egress_queues.run();
 
     drain();
     wait_cycles(50);
