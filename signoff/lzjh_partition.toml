@@ -30,8 +30,8 @@ output_ns = [0.0, 3.333]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# the partition alone, driven at its links: reset timing, credits and held outputs, and a shadow
-# slot's load and unload bit for bit
+# the partition alone, driven at its links: reset timing, credits and held outputs, a shadow
+# slot's load and unload bit for bit, and a cleared shadow that unloads as zeros
 [[extra_bench]]
 top = "lzjh_partition_tb"
 files = ["tb/lzjh_encoder.sv", "tb/lzjh_partition_tb.sv"]

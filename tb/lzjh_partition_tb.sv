@@ -324,6 +324,19 @@ module lzjh_partition_tb;
     end
   endtask
 
+  task automatic check_unload(input logic [63:0] expected [$], string what);
+    if (unloaded.size() != expected.size()) begin
+      error($sformatf("%s: %0d unload words, %0d expected", what, unloaded.size(), expected.size()));
+      return;
+    end
+    foreach (expected[index]) begin
+      if (unloaded[index] !== expected[index]) begin
+        error($sformatf("%s: unload word %0d is %016x, %016x expected", what, index, unloaded[index], expected[index]));
+        return;
+      end
+    end
+  endtask
+
   function automatic void make_text(int length, ref byte unsigned data [$]);
     string words [8] = '{"session ", "queue ", "tunnel ", "rx_pkts=", "drops=0 ", "10.1.", "port ", "flow "};
     string word;
@@ -376,11 +389,13 @@ module lzjh_partition_tb;
     step(8);
   endtask
 
-  // load and unload return the same words through each slot in turn, and the
-  // packets of the lane that takes the slot are encoded as the bench's encoder does
+  // load and unload return the same words through each slot in turn, a cleared
+  // slot unloads as zeros, and the packets of the lane that takes the slot are
+  // encoded as the bench's encoder does
   task automatic test_links();
     lzjh_encoder encoder;
     logic [63:0] words [$];
+    logic [63:0] zeros [$];
     byte unsigned data [$];
     byte unsigned expected [2][$];
     int packets [2];
@@ -388,6 +403,7 @@ module lzjh_partition_tb;
 
     encoder = new();
     packets = '{0, 0};
+    for (int index = 0; index < CONTEXT_WORDS; index++) zeros.push_back(64'd0);
     reset();
     step(4);
     for (int round = 0; round < SLOTS; round++) begin
@@ -400,23 +416,26 @@ module lzjh_partition_tb;
       command(1'b0, 1'b1, 1'b0);
       send_load(words);
       wait_done("load");
+
+      // even rounds clear in the turnaround, odd rounds after an unload alone
       unloaded.delete();
-      command(1'b1, 1'b0, 1'b0);
+      command(1'b1, 1'b0, round % 2 == 0);
       wait_done("unload");
-      if (unloaded.size() != CONTEXT_WORDS) begin
-        error($sformatf("round %0d: %0d unload words, %0d loaded", round, unloaded.size(), CONTEXT_WORDS));
-      end else begin
-        foreach (words[index]) begin
-          if (unloaded[index] !== words[index]) begin
-            error($sformatf("round %0d: unload word %0d is %016x, %016x was loaded", round, index, unloaded[index], words[index]));
-            break;
-          end
-        end
+      check_unload(words, $sformatf("round %0d unload", round));
+      if (round % 2 != 0) begin
+        command(1'b0, 1'b0, 1'b1);
+        wait_done("clear");
       end
 
+      // the shadow held random words before the clear, so every zero here was
+      // written by the clear
+      note($sformatf("round %0d: unload of the cleared shadow", round));
+      unloaded.delete();
+      command(1'b1, 1'b0, 1'b0);
+      wait_done("unload after the clear");
+      check_unload(zeros, $sformatf("round %0d unload after the clear", round));
+
       // the cleared shadow goes to the lane
-      command(1'b0, 1'b0, 1'b1);
-      wait_done("clear");
       send_bind(lane, ENCODER_STATE_INITIAL);
       wait_end(lane, $sformatf("round %0d bind", round));
       encoder.restart();
