@@ -32,7 +32,7 @@ read_rtl {*}$read_options {*}[words SYNTH_RTL]
 read_sdc -read_dir /opt/signoff [words SYNTH_SDC]
 
 # the inner stages guide the equivalence check
-set synth_options [list -effort [words SYNTH_EFFORT]]
+set synth_options [list -effort [words SYNTH_EFFORT] -goal [words SYNTH_GOAL]]
 if {[words SYNTH_STAGES] ne ""} {
   file delete -force [words SYNTH_STAGES]
   lappend synth_options -stages [words SYNTH_STAGES]
