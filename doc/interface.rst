@@ -57,10 +57,11 @@ and in no other cycle. A beat that is offered must stay unchanged until it
 is taken, and ``in_ready`` may fall in any cycle, also while a beat is
 offered.
 
-Every ingress input goes into a register beside the pins with no logic in
-front of it, and ``in_ready`` is driven by a register there. A second
-register stage at the far end of the pin channel gives the wires along it a
-whole cycle in each direction. The ingress buffer behind these registers
+Every ingress input goes into a register with no logic in front of it, and
+``in_ready`` is driven by a register. These registers and a second stage
+behind them stand at the far end of the pin channel, which has room for the
+port's wires but not for cells, so each port wire has one buffer beside its
+pin and the rest of the cycle to cross the channel. The ingress buffer behind these registers
 decides in each cycle whether ``in_ready`` is high two cycles later, and a
 beat taken at the port is written into the buffer two cycles after it is
 taken. The buffer sets ``in_ready`` high only while it has a free entry,

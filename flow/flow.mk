@@ -39,15 +39,28 @@ SYNTH_RTL_langholm_cmp = $(RTL_FILES)
 SYNTH_BLACKBOXES_lzjh_partition :=
 SYNTH_BLACKBOXES_langholm_cmp := lzjh_partition
 
+# synthesis effort and goal of each level
+#
+# High effort for speed estimated the top at 6.18 ns for 3% more cells, but the routed top then
+# missed setup by 0.609 ns (run t16) against 0.245 ns at medium effort and a balanced goal (t15).
+SYNTH_EFFORT_lzjh_partition := medium
+SYNTH_GOAL_lzjh_partition := balanced
+SYNTH_EFFORT_langholm_cmp := medium
+SYNTH_GOAL_langholm_cmp := balanced
+
 $(FLOW_BUILD)/%/synth.sum: FORCE
-	$(call checksums,,$(SYNTH_RTL_$*) constraints/$*/func.sdc tools/synth.tcl)
+	@mkdir -p $(dir $@)
+	@echo "effort $(SYNTH_EFFORT_$*) goal $(SYNTH_GOAL_$*)" > $(FLOW_BUILD)/$*/synth.settings.new
+	@cmp -s $(FLOW_BUILD)/$*/synth.settings.new $(FLOW_BUILD)/$*/synth.settings || mv $(FLOW_BUILD)/$*/synth.settings.new $(FLOW_BUILD)/$*/synth.settings
+	@rm -f $(FLOW_BUILD)/$*/synth.settings.new
+	$(call checksums,,$(SYNTH_RTL_$*) constraints/$*/func.sdc tools/synth.tcl $(FLOW_BUILD)/$*/synth.settings)
 
 $(FLOW_BUILD)/%/synth.v: $(FLOW_BUILD)/%/synth.sum
 	SYNTH_TOP=$* SYNTH_NETLIST=$(abspath $@) SYNTH_STAGES=$(abspath $(FLOW_BUILD))/$*/stages SYNTH_SDC=$(ROOT)/constraints/$*/func.sdc \
 	SYNTH_RTL="$(SYNTH_RTL_$*)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$*)" \
 	SYNTH_LIBERTY="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" \
 	SYNTH_LEF="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)" \
-	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(TOOL_THREADS) SYNTH_EFFORT=medium \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(TOOL_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT_$*) SYNTH_GOAL=$(SYNTH_GOAL_$*) \
 	$(SYNTH) > $(FLOW_BUILD)/$*/synth.log 2>&1
 
 .PHONY: synth $(addprefix synth-,$(LEVELS))

@@ -24,7 +24,7 @@ export IO_PLACER_H = Metal3 Metal5
 export IO_PLACER_V = Metal2 Metal4
 # the ingress pins take every track of their channel
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
-export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_post_floorplan.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_post_pdn.tcl
 export MACRO_PLACE_HALO = 5 5
@@ -46,11 +46,11 @@ export CTS_ARGS = -max_skew 0.3
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/placing.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
-# Late data read 5% slower than the tables: a margin over sign-off's reading of a quiet stage (1.01
-# of the tables), where the default for designs with clock gates, 1.15, read the routed partition
-# 1.7 ns worse than sign-off did and spent area on it.
-export TIMING_AIM_SHARE = 1.05
-export SETUP_SLACK_MARGIN = 0.05
+# Late data read 15% slower than the tables, the layout tool's default for designs with clock gates,
+# and 0.2 ns kept in hand after the tree: at 5% and 0.05 ns the routed top missed setup by 0.563 ns
+# over 1488 endpoints (run t12), at 15% and 0.2 ns by 38.9 ns in all (run t13b).
+export TIMING_AIM = 1.15
+export SETUP_SLACK_MARGIN = 0.2
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_REPORT_METRICS = 1
 
@@ -59,10 +59,16 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_global_route.tcl
 export ROUTING_ADJUSTMENTS = Metal2 0.5 Metal3 0.4 Metal4-TopMetal1 0.15
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_route.tcl
-export ROUTED_SETUP_MARGIN = 0.05
+# Sign-off's slow corner reads 12% more wire capacitance than the repair's extraction at nominal
+# RC, which cost the partition's SRAM loops 0.3 ns (run p6).
+export ROUTED_SETUP_MARGIN = 0.2
 export ROUTED_HOLD_MARGIN = 0.05
-# a last routed round of hold repair in shift mode, for the register port and the raw resets
-export SHIFT_HOLD_REPAIR = 1
+# ECO rounds on sign-off's reading after the routed repair: the top's last misses were 0.258 ns
+# over 707 endpoints (run t14); the margin covers the 12% more wire capacitance that sign-off reads.
+export ECO_SETUP_MARGIN = 0.35
+# A last routed round of hold repair in shift mode, for the register port and the raw resets, is
+# left out: it took 20 minutes and left shift-mode hold at -0.056 ns (run t11).
+export SHIFT_HOLD_REPAIR = 0
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # layout

@@ -63,6 +63,7 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_route.tcl
 # RC, which cost the partition's SRAM loops 0.3 ns (run p6).
 export ROUTED_SETUP_MARGIN = 0.2
 export ROUTED_HOLD_MARGIN = 0.05
+export ECO_SETUP_MARGIN =
 export SHIFT_HOLD_REPAIR = 0
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 

@@ -9,6 +9,16 @@ use_lef_via_resistance $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
 source $::env(FLOW_SCRIPTS)/clock_trunks.tcl
 source $::env(FLOW_SCRIPTS)/padding.tcl
 repair_extracted $::env(RCX_RULES) $::env(ROUTED_SETUP_MARGIN) $::env(ROUTED_HOLD_MARGIN)
+
+# ECO rounds on sign-off's reading
+#
+# The rounds above end where the aim's margins can no longer be won. Read by the cells' tables
+# alone, as sign-off reads slack, the last misses are repaired with a margin for sign-off's larger
+# wire capacitance at the slow corner.
+if {$::env(ECO_SETUP_MARGIN) ne ""} {
+  aim_at_signoff tables
+  repair_extracted $::env(RCX_RULES) $::env(ECO_SETUP_MARGIN) $::env(ROUTED_HOLD_MARGIN)
+}
 if {$::env(SHIFT_HOLD_REPAIR)} {
   source $::env(FLOW_SCRIPTS)/shift_hold.tcl
   repair_shift_hold

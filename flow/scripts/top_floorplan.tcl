@@ -31,6 +31,26 @@ foreach layer [$tech getLayers] {
   }
 }
 
+# The row whose top edge meets the keep-out's south edge would have its rail there cut off by the
+# keep-out, and its cells would take their ground current along the row from the west. Every row
+# that meets the keep-out ends at the keep-out's west edge.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] < [dbu $half] || [$box xMax] <= [dbu $half]} {
+    continue
+  }
+  set site [$row getSite]
+  set spacing [$row getSpacing]
+  lassign [$row getOrigin] x y
+  set sites [expr {([dbu $half] - $x) / $spacing}]
+  set name [$row getName]
+  set orientation [$row getOrient]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site $x $y $orientation HORIZONTAL $sites $spacing
+  }
+}
+
 # partitions
 #
 # Partition outline p x q and channel c as derived in the specification's floorplan section:
@@ -62,7 +82,7 @@ dict for {name place} $places {
 #
 # Cells in a channel would send their wires out through its mouth, which the ingress wires need.
 # The lowest channel keeps cells only within 200 um of the west edge, for the ingress port
-# registers; the upper channel keeps none.
+# buffers; the upper channel keeps none.
 set lower [expr {$q}]
 set upper [expr {2.0 * $q + $channel_y}]
 odb::dbBlockage_create $block [dbu 200.0] [dbu $lower] [dbu $p] [dbu [expr {$lower + $channel_y}]]
