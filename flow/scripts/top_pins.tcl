@@ -57,19 +57,6 @@ foreach pin $south {
   incr track 2
 }
 
-# supplies
-#
-# The supply ports get their pins from the grid on TopMetal1; marked as supplies, they are left out
-# by the pin placer, which would put them on the east edge on a reserved Metal5 line.
-foreach {name type} {VDD POWER VSS GROUND} {
-  set port [$block findBTerm $name]
-  if {$port ne "NULL"} {
-    $port setSigType $type
-    [$port getNet] setSigType $type
-    [$port getNet] setSpecial
-  }
-}
-
 # ingress
 #
 # The ingress pins lie on the west edge in the channel between u_partition2 and u_partition1, on
