@@ -61,7 +61,7 @@ signoff-early: $(PLACED_DEF_lzjh_partition) $(PLACED_DEF_langholm_cmp)
 	signoff run signoff/lzjh_partition.toml --early $(PLACED_DEF_lzjh_partition)
 	signoff run signoff/langholm_cmp.toml --early $(PLACED_DEF_langholm_cmp)
 
-signoff: final abstract
+signoff: final abstract views views-check
 	status=0; \
 	  signoff run signoff/lzjh_partition.toml || status=1; \
 	  signoff run signoff/langholm_cmp.toml || status=1; \
@@ -71,7 +71,7 @@ signoff: final abstract
 .PHONY: ci
 ci: lint model-test signoff-function place final check-slack signoff-early check-floorplan equivalence \
   check-layout-rules check-layout-rules-bad scan-test scan-test-bad reset-test reset-test-bad \
-  flat-timing flat-clock utilization flat-checks-bad
+  flat-timing flat-clock utilization flat-checks-bad mutant-proofs views-check-bad views-gds-bad
 
 # committed pictures of the routed levels, reduced from the flow's
 .PHONY: doc-pictures

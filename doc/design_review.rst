@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and got only the requirements and the plan. Each finding below gives the
-case that fails, its severity, the fix now in the specification, and the
-test or run that covers it. The column "status" gives the result of that test
+The findings below come from the review of the plan, made before design
+work against the requirements and the plan alone. Each gives the case that
+fails, its severity, the fix now in the specification, and the test or run
+that covers it. The column "status" gives the result of that test
 or run at the commit named in the README: "passes" for a bench run that
 passes, a figure where the run reports one, "open" where the run has not
 been made.
@@ -117,6 +117,18 @@ C8     A pin corner split over two edges sends half     Three partitions stand i
        at most 30 um; the southwest block reaches the   the edge that faces the top region
        top region only through one channel (1423 nets
        over 282 tracks at the first top route).
+C9     A lane that waits for its context stops the      The shadow steps through history and trie rows  bench run ``workload`` (4070 bytes per
+       ingress port with its stream's next beat, and    together, so both SRAMs of a slot work at       kcycle); bench run ``switching
+       every other lane runs dry; a turnaround took     once; the context interleaves trie and history  +memory=one_port`` (855 cycles a
+       about 1030 cycles.                               words, and a turnaround takes 573 to 576.       turnaround); model tests
+C10    The ingress byte count sat between the ports     Two register stages with no logic ahead of      bench run ``flow +ingress_stall``: a
+       and its register, a millimetre from the pins     them, ``in_ready`` from a register and a skid   beat on every cycle offset around
+       (setup -5.81 ns at the top).                     buffer of four beats for the four-cycle round   ``in_ready``'s edges
+                                                        trip.
+C11    A lane's list of packet starts holds four; with  A lane's words wait in its word queue until     bench run ``flow +ingress_stall
+       it full, a one-beat packet's end reaches         their packet's start has an entry.              +egress_queues`` at the seeds that
+       assembly before its start is taken, and the                                                      failed
+       end pointer overruns the list.
 =====  ===============================================  ==============================================  =======================================
 
 Second review

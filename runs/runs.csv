@@ -21,3 +21,23 @@ t5,a6ef05a,langholm_cmp,global route (failed),,,,,,2007304,,input counter at the
 s1,fb7b99d,lzjh_partition,detailed route,0.280,0.000,0.005,0,0,1352694,136595,sign-off slack and hold; utilization 70.8% routed; whole sign-off fails mutants only
 t6,fb7b99d,langholm_cmp,detailed route,-0.093,-0.783,0.074,0,83,2007304,212498,flow's routed timing; utilization 71.7% of the top region; flat setup -0.076 ns
 t7,0a03186,langholm_cmp,detailed route,-3.999,-133.2,0.103,0,85,2007304,,views without the aim; partition input diodes; sign-off setup -5.81 ns at the ingress byte count
+c1,865744e,lzjh_partition,detailed route,-0.006,-0.006,0.049,0,0,1352694,,flow's routed report; slew limit in both constraints; scan_en held; aim 1.15
+c2,865744e,lzjh_partition,detailed route,-0.364,,0.089,0,0,1352694,,sign-off slack; data-path slew limit fails electrical at a clock gate's output
+c3,865744e,lzjh_partition,detailed route,0.052,0.000,0.096,0,0,1352694,,sign-off slack; no slew limit; aim 1.05; cell area 493266
+c4,865744e,lzjh_partition,detailed route,0.478,0.000,0.121,0,0,1352694,,sign-off slack; flow-only slew limit; aim 1.05; cell area 516834
+c5,2ae9412,lzjh_partition,detailed route,-0.787,,0.103,0,0,1352694,,sign-off slack; as c4 with the new shadow
+p5,e8755c5,lzjh_partition,detailed route,0.291,0.000,0.040,0,0,1352694,,sign-off slack; constraints as sign-off's; aim 1.05; cell area 517024
+p6,e8755c5,lzjh_partition,detailed route,-0.206,,0.063,0,0,1352694,,sign-off slack; scan_en and test_mode trees after global placement
+p7,e8755c5,lzjh_partition,detailed route,-0.207,,0.063,0,0,1352694,,sign-off slack; technology via resistances and 0.2 ns routed margin
+p8,e8755c5,lzjh_partition,detailed route,-0.304,,0.080,0,0,1352694,,sign-off slack; aim on the tables alone
+p9,e4e249f,lzjh_partition,detailed route,0.086,0.000,0.075,0,0,1352694,,sign-off slack; trees after the tree's repair; whole sign-off PASS at c26f27d
+t8,c19a320,langholm_cmp,global route (stopped),,,,4154,,2007304,,ingress registers placed freely; 69 of 84 pin registers out of the channel
+t9,c19a320,langholm_cmp,global route (stopped),,,,5695,,2007304,,cells allowed 600 um into the lowest channel
+t10,c19a320,langholm_cmp,global route (failed),,,,9903,,2007304,,pin registers grouped in the channel's west end
+t11,c19a320,langholm_cmp,detailed route,-0.563,-133.8,0.117,2412,85,2007304,,both stages at the channel's mouth; shift-mode hold round
+t12,e4e249f,langholm_cmp,detailed route,-0.563,-133.6,0.051,,85,2007304,,no shift-mode round; aim 1.05
+t13b,e4e249f,langholm_cmp,detailed route,-1.154,-38.9,0.111,3319,85,2007304,,aim 1.15 and 0.2 ns after the tree; port wires cross the channel five times
+t14,16d0f09,langholm_cmp,detailed route,-0.258,-18.3,0.039,2601,85,2007304,,one buffer per ingress port wire; egress fix
+t15,16d0f09,langholm_cmp,detailed route,-0.245,-17.6,0.076,,85,2007304,,ECO rounds on sign-off's reading with 0.35 ns margin
+t16,16d0f09,langholm_cmp,detailed route,-0.609,-49.9,0.091,,85,2007304,,top synthesized at high effort for speed
+t17,eed2c19,langholm_cmp,detailed route,-0.245,-17.6,0.076,,85,2007304,,as t15; flat setup -0.116 ns; flat skew 0.493 ns; utilization 72.3%

@@ -19,19 +19,19 @@ langholm_cmp,setup_slack_ns,-0.353774
 langholm_cmp,synth_cells,46120
 langholm_cmp,timed_endpoints,40062
 langholm_cmp,wire_length_um,4.71179e+06
-lzjh_partition,bench_cycles,71688
-lzjh_partition,bench_egress_bytes_per_kcycle,2764
-lzjh_partition,bench_flush_latency_cycles,29
-lzjh_partition,bench_ingress_bytes_per_kcycle,3886
-lzjh_partition,cell_area_um2,529794
+lzjh_partition,bench_cycles,67696
+lzjh_partition,bench_egress_bytes_per_kcycle,2895
+lzjh_partition,bench_flush_latency_cycles,31
+lzjh_partition,bench_ingress_bytes_per_kcycle,4070
+lzjh_partition,cell_area_um2,520470
 lzjh_partition,core_area_um2,1.34136e+06
 lzjh_partition,die_area_um2,1.35269e+06
 lzjh_partition,excepted_endpoints,0
 lzjh_partition,exceptions,4
-lzjh_partition,hold_slack_ns,0.005494
+lzjh_partition,hold_slack_ns,0.075329
 lzjh_partition,period_ns,6.667
-lzjh_partition,power_mw,21.0174
-lzjh_partition,setup_slack_ns,0.27973
-lzjh_partition,synth_cells,24890
-lzjh_partition,timed_endpoints,12602
-lzjh_partition,wire_length_um,2.5286e+06
+lzjh_partition,power_mw,24.4839
+lzjh_partition,setup_slack_ns,0.085692
+lzjh_partition,synth_cells,27290
+lzjh_partition,timed_endpoints,13910
+lzjh_partition,wire_length_um,2.30832e+06

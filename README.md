@@ -18,52 +18,48 @@ protocol models in [doc/protocol_model.rst](doc/protocol_model.rst).
 
 ## Status
 
-The design is **not signed off**. Both levels are routed at full size at
-150 MHz, with GDS, and each has been through a whole `signoff run`: the
-partition fails only its mutant bar; the top fails setup, IR drop, the
-gate-level bench and register comparison of its synthesized netlist, and
-the items below. Every miss stands in [signoff/pending](signoff/pending) with
-its figure.
+The design is **not signed off**. The partition `lzjh_partition` has
+**SIGNOFF PASS** (29 checks, run p9, commit c26f27d). The top `langholm_cmp`
+is routed at full size with GDS but still misses setup by 0.245 ns in the
+egress output select and is not signed off; its whole `signoff run` is
+recorded in [runs/](runs/) with every miss. Every open item stands in
+[signoff/pending](signoff/pending) with its figure and cause.
 
-**RTL freeze** is declared at commit 1101240. Later RTL changes need a
-reason from a report, a review or a failing test; the top's setup report
-already gives one (the ingress byte count before its register). The die is
+**RTL freeze** was declared at commit 1101240. Changes since, each with
+its report or failing test as the reason: the ingress port registered at
+the channel's mouth with a skid buffer (setup -5.81 ns, run t7), the shadow
+serving both SRAMs of a slot at once (throughput 3886), the egress holding
+a lane's words until their packet's start is noted (a failing bench run),
+and the egress arrays declared packed (the register comparison). The die is
 the square of S = 3144.96 um; the partition outline is p x q = 1311.36 x
-1031.52 um, with 25.2 um channels in the west column. The specification's
-Outline section derives both from 62% utilization of the placed areas.
+1031.52 um, with 25.2 um channels in the west column.
 
-Figures come from partition run s1 (commit fb7b99d, whose layout the
-current scripts reproduce byte for byte), top run t6 (commit fb7b99d, the
-last whole sign-off of the top) and top run t7 (commit 0a03186, the current
-scripts, checked with some of sign-off's groups and the own scripts), all
-recorded in [runs/](runs/); bench figures come from commit 1101240. Timing
-is at the slow corner (setup) and the fast corner (hold) with 5% OCV and
-200 ps setup uncertainty, from extracted parasitics.
+Figures come from partition run p9 (commit e4e249f, whole sign-off at
+c26f27d) and top run t18 (commit in runs/2026-12-23-closure.rst), recorded
+in [runs/](runs/). Timing is at the slow corner (setup) and the fast corner
+(hold) with 5% OCV and 200 ps setup uncertainty, from extracted parasitics.
 
 | target | limit | measured | status |
 |---|---|---|---|
-| setup, core_clk 150 MHz, slow corner | 0 ns slack | partition +0.280 ns (s1); top -0.354 ns (t6), -5.81 ns (t7); flat -0.076 ns (t6) | open at the top |
-| hold, fast corner | 0 ns slack | partition +0.005 ns (s1); top +0.074 ns (t6, flow), shift mode -0.004 ns (t7) | open at the top in shift mode |
-| flat clock skew / insertion delay, all levels | 0.7 ns / 5.1 ns | 2.075 ns / 3.26 ns (t6, slow) | skew open |
-| utilization, partitions and top | 62% | partition 70.8% (s1), top region 71.7% (t6), routed; 61.8% and 63.4% placed | open |
+| setup, core_clk 150 MHz, slow corner | 0 ns slack | partition +0.086 ns (p9, sign-off); top -0.245 ns (t17, flow's report); flat -0.116 ns (t17) | open at the top |
+| hold, fast corner | 0 ns slack | partition +0.075 ns (p9, sign-off); top +0.076 ns (t17); flat +0.019 ns | met |
+| flat clock skew / insertion delay, all levels | 0.7 ns / 5.1 ns | 0.493 ns / 3.63 ns slow, 0.224 ns / 1.60 ns fast (t17) | met |
+| utilization, partitions and top | 62% | partition 70.1% (p9), top region 72.3% (t17), routed; 64.9% and 64.7% placed | open |
 | channels between partitions | at most 30 um | 25.2 um | met |
-| static IR drop | 1.5% each level | partition passes (s1); top VSS 3.66% (t6) | open at the top |
-| DRC and LVS | clean | both levels clean (s1, t6) | met |
-| antenna | none | partition 0 (s1); top 2 at partition inputs (t6), 0 (t7) | met on t7 |
-| clock trunks on Metal4 and Metal5 only | no violation | partition 0 (s1); top 24 pieces, 94.42 um (t7) | open at the top |
+| static IR drop | 1.5% each level | partition passes (p9); top in the run record | see the record |
+| DRC and LVS | clean | partition clean (p9); top in the run record | see the record |
+| clock trunks on Metal4 and Metal5 only | no violation | partition 1 piece, 3.66 um at its clock pin (p9); top 22 pieces, 83.28 um (t17) | open |
 | one empty site beside the listed cells | no violation | partition 0, top 0 | met |
-| no block wire on a reserved track | no violation | partition 0 (s1); top 2 shapes (t7) | open at the top |
-| scan shift through every chain | all chains | partition 4 of 4 (s1); top chains fork at the ports | open at the top |
+| no block wire on a reserved track | no violation | partition 0 (p9); top 0 (t18) | met |
+| scan shift through every chain | all chains | partition 4 of 4, top 8 of 8 with the partitions' chains (t17) | met |
 | four-state reset, control outputs known | none unknown | both levels, RTL and netlist | met |
 | bench runs (Verilator) | all pass | 12 of 12 | met |
-| throughput, workload run | at least 4000 bytes/kcycle | 3886 | open |
-| flush latency, idle lane | at most 36 cycles | 29 | met |
+| throughput, workload run | at least 4000 bytes/kcycle | 4070 | met |
+| flush latency, idle lane | at most 36 cycles | 31 | met |
 | coverage, lines and branches | 90% a module | met (sign-off `coverage`, both levels) | met |
-| mutants caught, all / control | 85% / 70% | top met (5 of 5 items); partition 76.7% / 90% (s1) | open at the partition |
-| equivalence to the RTL | proved | both levels in sign-off `equiv`; partition's routed netlist by the flow's check | met |
-| gate-level bench and register comparison | pass | partition passes (s1); top's synthesized netlist fails both (t6), cause not found | open at the top |
-| cells after synthesis | 24,000 a partition and 24,000 at the top (estimate) | 24,896 and 46,128 | top over the estimate |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition FAIL (mutants), top FAIL | open |
+| mutants caught, all / control | 85% / 70% | partition 86.7% / 95% (p9); top 86.7% / 95% | met |
+| equivalence to the RTL | proved | both levels in sign-off `equiv` | met |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition PASS; top not signed off | open at the top |
 
 The three layout rule checks, the scan and reset simulations, flat timing,
 skew and insertion delay and utilization are the project's own scripts
@@ -74,6 +70,7 @@ input. Everything else is judged by the `signoff` command.
 The pictures show the routed top, with the west column of three partitions,
 `u_partition3` in the southeast corner and the cipher keep-out, and the
 routed partition in [doc/lzjh_partition_routed.png](doc/lzjh_partition_routed.png).
+The chip team's notes are in [doc/integration.rst](doc/integration.rst).
 
 ## Building
 
@@ -90,7 +87,11 @@ project's sign-off. `build/` may be a folder or a link to a cache folder.
 | `make bench` | the top-level bench in Verilator (`make bench-sim` in the simulator) |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make synth`, `make place`, `make route`, `make final` | the flow stages of both levels |
-| `make signoff` | both levels to GDS, the whole sign-off of each, and the project's own checks (outside CI) |
+| `make views` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, constraints) in build/views |
+| `make mutant-proofs` | proofs that three of the partition's mutants change no used value |
+| `make bench-accounting` | the bench with each lane's lost cycles by cause |
+| `make area-breakdown` | cell area added after placement, by kind |
+| `make signoff` | both levels to GDS, the hand-off views, the whole sign-off of each, and the project's own checks (outside CI) |
 | `make doc-pictures` | the layout pictures in doc/ |
 
 Open items stand in [signoff/pending](signoff/pending). Runs are recorded in
