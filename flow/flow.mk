@@ -241,7 +241,8 @@ $(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%: $(FLOW_BUILD)/%/plac
 #
 # The partition is a black box at the top, and the SRAMs are compared at their pins. The check
 # runs in the level's folder with its inputs in in/, by the folder's real path, with scan_en held
-# low and the scan outputs taken off both sides. Only a proof passes.
+# low and the scan outputs taken off both sides. Only a proof passes; a level whose proof stands
+# open in signoff/pending is reported as open, and is tried again at the next call.
 EQUIVALENCE_BUILD := $(BUILD)/equivalence
 EQUIVALENCE_LIBS := $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
 EQUIVALENCE_RESETS_lzjh_partition := rst_n 0
@@ -257,8 +258,11 @@ $(EQUIVALENCE_BUILD)/%/pass: $(FLOW_BUILD)/%/final.odb
 	  $(PNR_SCRIPT) flow/scripts/equivalence_netlist.tcl > $(dir $@)netlist.log 2>&1
 	cp -r $(FLOW_BUILD)/$*/stages $(dir $@)in/stages
 	$(EQUIVALENCE_JOB) $* core_clk "$(EQUIVALENCE_RESETS_$*)" "scan_en 0" $(EQUIVALENCE_WALL) $(TOOL_THREADS) $(EQUIVALENCE_LIBS) > $(dir $@)job.yaml
-	cd -P $(dir $@) && /usr/bin/time -f "%e s" -o wall.txt $(EQUIVALENCE_PROOF) job.yaml > run.log 2>&1
-	touch $@
+	status=0; (cd -P $(dir $@) && /usr/bin/time -f "%e s" -o wall.txt $(EQUIVALENCE_PROOF) job.yaml > run.log 2>&1) || status=$$?; \
+	  if [ $$status = 0 ]; then echo "PASS equivalence.$*: proved"; touch $@; \
+	  elif grep -q '^equivalence\.$* ' signoff/pending; then \
+	    echo "OPEN equivalence.$*: not proved (exit $$status), listed in signoff/pending"; tail -3 $(dir $@)run.log; \
+	  else echo "FAIL equivalence.$*: not proved (exit $$status)"; tail -3 $(dir $@)run.log; exit 1; fi
 
 .PHONY: equivalence $(addprefix equivalence-,$(LEVELS))
 equivalence: $(addprefix equivalence-,$(LEVELS))

@@ -180,3 +180,137 @@ attempts.
 The shift-mode hold round after routing (t11) read shift mode alone, took
 20 minutes and still left shift-mode hold at -0.056 ns in its own reading;
 it is left out, and sign-off judges shift mode.
+
+After the fix the gate-level shift simulation passes through every chain
+(run t17): the top's eight chains hold 2594 to 2601 flops each, 1121 to
+1125 of them at the top and the rest in two chains of one partition, with
+84 lockup latches; the partition's four chains hold 735 to 738 flops.
+
+Clock skew
+----------
+
+Skew is now measured between the clock pins of flip-flops, latches and
+SRAMs over the whole hierarchy (the specification, section Clocks, resets
+and modes). A clock gate is part of the tree, and so is the clock divider's
+register, whose output clocks axil_clk's sinks and no data path and which
+runs early so that they line up with core_clk's. On run t7 the old
+definition gave 2.075 ns (a clock gate's input as a sink), the new one
+0.901 ns with the divider's register and 0.276 ns without it.
+
+.. code-block:: text
+
+   run t17, make flat-clock
+   PASS timing.flat.skew: core_clk at the slow corner: 0.493 ns over 20754 sinks
+   PASS timing.flat.skew: core_clk at the fast corner: 0.224 ns over 20754 sinks
+   PASS timing.flat.insertion: core_clk at the slow corner: largest arrival 3.627 ns
+   PASS timing.flat.skew: axil_clk at the slow corner: 0.024 ns over 151 sinks
+
+Layout rules and router violations
+----------------------------------
+
+======================================  ==============  ===================
+check                                   before          after
+======================================  ==============  ===================
+padding, partition and top              0 and 0         0 and 0 (p9, t17)
+reserved tracks, top                    2 shapes (t7)   0 (t18)
+trunks, partition                       0 (s1)          1 piece, 3.66 um (p9)
+trunks, top                             24, 94.42 um    22, 83.28 um (t17)
+router violations, top                  85 (t7)         83 (t18)
+======================================  ==============  ===================
+
+The two shapes on reserved Metal5 lines were pins that the grid made where
+its straps met the die's east edge; the supply pins are now on TopMetal1
+alone. The reserved-track obstruction is now 0.2 um wide, the minimum
+wire, so that a chip wire on a reserved line keeps the spacing from every
+block wire (the nearest block metal is now 0.31 um from a line, against
+0.26 um before).
+
+The trunk pieces are jogs of 3 to 5.5 um on Metal2 and Metal3 from a clock
+buffer's Metal1 pin to a free Metal4 track, beyond the allowance of 3 um for
+pin access; the partition's one piece is where ``core_clk`` enters from its
+Metal3 pin on the east edge. They stay open.
+
+All 83 router violations of the top are Metal spacing between an egress pin
+on the cipher keep-out's inner edge and the keep-out's own obstruction,
+which the router treats as metal; the GDS holds no metal there, and
+sign-off's routing and DRC checks read the GDS. The integration notes state
+that the cipher engine keeps its metal the layers' spacing from the
+boundary except at these pins.
+
+Utilization
+-----------
+
+.. code-block:: text
+
+   make area-breakdown (p9 and t17)   partition         top region
+   placed                             64.86%            64.74%
+   routed                             70.08%            72.27%
+   hold buffers                       +1.71             +2.57
+   timing buffers                     +1.39             +2.20
+   logic rebuilt by timing repair     +0.07             +1.99
+   clock tree                         +1.08             +1.21
+   slew and capacitance buffers       +0.89             +0.40
+
+The design-wide slew limit that the layout steps kept and sign-off does not
+is gone, and the aim's 15% at the partition is down to 5%; the partition's
+growth after placement fell from 7.55 to 5.23 points. The placed figures
+are already above 62%: the outline was sized at RTL freeze, and the new
+shadow (325 registers a partition), the ingress skid buffer and the egress
+fix came after it. The miss stands open.
+
+Mutants and throughput
+----------------------
+
+The partition's bench at its links caught survivors 12, 23, 29 and 91 of
+run s1; survivors 1, 3 and 9 change no used value, which three induction
+proofs show (``make mutant-proofs``, each with a planted fault that fails).
+The new shadow's draw left a clear stuck off alive, which a clear followed
+by an unload of zeros catches. The partition's sign-off reads 86.7% (26 of
+30) and 95% (19 of 20) with that bench; the design's own bench alone gives
+76.7%, which is the figure that a release run would bind. Survivor 4 (a
+clock gate's test input) and 104 (the history write urgency, which makes
+the mutant faster) have no test.
+
+The lane accounting of the workload showed 92% of lane-cycles busy and most
+of the rest lost while the port stood behind a lane waiting for its
+context. The shadow now serves both SRAMs of a slot in one step, which cut
+a turnaround from about 1030 to 573 cycles and raised the workload from 3886
+to 4070 bytes per kcycle (incompressible 2651 to 3181, aligned 2624 to
+3157). Deeper lane input buffers were measured in copies only (8 beats:
+4140) and not taken.
+
+Whole sign-off of both levels
+-----------------------------
+
+.. code-block:: text
+
+   lzjh_partition, run p9, commit c26f27d (signoff run --record)
+   PASS  slack        42 of 42 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  ir           drop/VDD 0.152 %, drop/VSS 0.149 %
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS lzjh_partition: 29 passed
+
+   langholm_cmp, run t18, commit 61408c6 (signoff run --record)
+   PASS  gatesim      24 of 24 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  drc, lvs, routing, antenna, mutants, coverage, bench, goals
+   FAIL  equiv        fail macros: 8 of 1412 macro inputs differ from the synthesised
+                      netlist: u_partition3/scan_in[0], u_partition3/scan_in[2], ...
+   FAIL  ir           fail drop/VDD: 2.3293 % (at most 1.5), 28 mV at u_partition2
+                      fail drop/VSS: 2.2751 % (at most 1.5), 27.3 mV at u_partition0
+   FAIL  rtl          2485 of 8998 registers' next states are undecided; the same
+                      8 macro inputs differ
+   SIGNOFF FAIL langholm_cmp (not signed off): 25 passed; failed: equiv, rtl, ir,
+   levels; open: slack
+
+The gate-level bench on both netlists of the top now passes (24 of 24), and
+so do electrical (the descriptor SRAM's pin slew) and the goals (throughput
+4070). The equivalence misses follow from the scan fix: each partition's
+``scan_in`` pin now hangs behind the top's part of its chain, and the check
+compares these black-box scan inputs with ``scan_en`` held at 0. The flow's
+own proof of the routed top ran out of its 2400 s with 3368 registers
+unknown. The top's IR drop moved from the egress under the keep-out (VSS
+3.66% on t6) to the partitions' area (2.33% and 2.28%); its cause was not
+found in this pass. The ``levels`` failure is a pending row under which
+nothing failed any more, since removed.

@@ -21,7 +21,8 @@ protocol models in [doc/protocol_model.rst](doc/protocol_model.rst).
 The design is **not signed off**. The partition `lzjh_partition` has
 **SIGNOFF PASS** (29 checks, run p9, commit c26f27d). The top `langholm_cmp`
 is routed at full size with GDS but still misses setup by 0.245 ns in the
-egress output select and is not signed off; its whole `signoff run` is
+egress output select, its static IR drop is over its share, and its
+equivalence checks are open; it is not signed off. Its whole `signoff run` is
 recorded in [runs/](runs/) with every miss. Every open item stands in
 [signoff/pending](signoff/pending) with its figure and cause.
 
@@ -35,7 +36,7 @@ the square of S = 3144.96 um; the partition outline is p x q = 1311.36 x
 1031.52 um, with 25.2 um channels in the west column.
 
 Figures come from partition run p9 (commit e4e249f, whole sign-off at
-c26f27d) and top run t18 (commit in runs/2026-12-23-closure.rst), recorded
+c26f27d) and top runs t17 and t18 (commits eed2c19 and 61408c6, whole sign-off of t18), recorded
 in [runs/](runs/). Timing is at the slow corner (setup) and the fast corner
 (hold) with 5% OCV and 200 ps setup uncertainty, from extracted parasitics.
 
@@ -46,8 +47,8 @@ in [runs/](runs/). Timing is at the slow corner (setup) and the fast corner
 | flat clock skew / insertion delay, all levels | 0.7 ns / 5.1 ns | 0.493 ns / 3.63 ns slow, 0.224 ns / 1.60 ns fast (t17) | met |
 | utilization, partitions and top | 62% | partition 70.1% (p9), top region 72.3% (t17), routed; 64.9% and 64.7% placed | open |
 | channels between partitions | at most 30 um | 25.2 um | met |
-| static IR drop | 1.5% each level | partition passes (p9); top in the run record | see the record |
-| DRC and LVS | clean | partition clean (p9); top in the run record | see the record |
+| static IR drop | 1.5% each level | partition 0.15% (p9); top VDD 2.33%, VSS 2.28% inside the partitions' area (t18) | open at the top |
+| DRC and LVS | clean | both levels clean (p9, t18) | met |
 | clock trunks on Metal4 and Metal5 only | no violation | partition 1 piece, 3.66 um at its clock pin (p9); top 22 pieces, 83.28 um (t17) | open |
 | one empty site beside the listed cells | no violation | partition 0, top 0 | met |
 | no block wire on a reserved track | no violation | partition 0 (p9); top 0 (t18) | met |
@@ -58,8 +59,8 @@ in [runs/](runs/). Timing is at the slow corner (setup) and the fast corner
 | flush latency, idle lane | at most 36 cycles | 31 | met |
 | coverage, lines and branches | 90% a module | met (sign-off `coverage`, both levels) | met |
 | mutants caught, all / control | 85% / 70% | partition 86.7% / 95% (p9); top 86.7% / 95% | met |
-| equivalence to the RTL | proved | both levels in sign-off `equiv` | met |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition PASS; top not signed off | open at the top |
+| equivalence to the RTL | proved | partition proved (p9); top: 8 partition scan_in pins differ and the flow's proof ran out of time (t18) | open at the top |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition PASS (29 checks); top FAIL: equiv, rtl, ir; open: slack (25 passed, t18) | open at the top |
 
 The three layout rule checks, the scan and reset simulations, flat timing,
 skew and insertion delay and utilization are the project's own scripts
