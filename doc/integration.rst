@@ -1,0 +1,362 @@
+Langholm-CMP integration notes
+==============================
+
+Langholm-CMP is delivered as one hard block, ``langholm_cmp``, in IHP SG13G2.
+It is an L that fills three quarters of a square and leaves the northeast
+quarter to the cipher engine, which takes the egress stream on the two edges
+that it shares with the block. The block uses Metal1 to TopMetal1 and leaves
+TopMetal2 to the chip. Inside it, four copies of the hardened partition
+``lzjh_partition`` are placed as macros. The ports and registers are
+specified in the interface manual (Langholm-CMP interface), and the
+floorplan and its derivation in the specification (Langholm-CMP
+specification, section Floorplan).
+
+Unless a run is named, a figure below is a design figure of the floorplan
+and pin scripts, which the routed databases of runs p9 (partition) and t18
+(top) keep.
+
+Outline
+-------
+
+The origin is the southwest corner of the square, and every coordinate is
+in micrometres.
+
+=======================================  ==========================================
+item                                     figure
+=======================================  ==========================================
+outline S x S                            3144.96 x 3144.96 (234 x 13.44)
+area of the L                            7,418,080 um2 (three quarters of S x S)
+cipher keep-out                          1572.48 to 3144.96 in x and in y
+partition outline p x q                  1311.36 x 1031.52 (683 x 1.92, 614 x 1.68)
+``u_partition2``                         lower left corner (0, 0), R0
+``u_partition1``                         lower left corner (0, 1056.72), MX
+``u_partition0``                         lower left corner (0, 2113.44), MX
+``u_partition3``                         lower left corner (1833.60, 0), MY
+channels of the west column              25.2 high
+=======================================  ==========================================
+
+Every outline and corner is a whole number of four-track steps (1.92 in x,
+1.68 in y), so the reserved-track pattern below is the same in every
+partition, however it is mirrored.
+
+Cipher keep-out
+---------------
+
+The northeast quarter belongs to the cipher engine. The block holds no cell
+and no wire there: its layout carries a placement blockage and an
+obstruction on every routing layer from Metal1 to TopMetal1 over the
+quarter, and the LEF repeats that obstruction. The LEF also gives the L as
+two OVERLAP rectangles, so that a placer may put the cipher engine in the
+quarter.
+
+Pins
+----
+
+========================================  =====  ====================  =========  ================================
+interface                                 pins   edge                  layer      position
+========================================  =====  ====================  =========  ================================
+ingress stream (``in_*``)                 84     west edge             Metal3,    y 1032.26 to 1055.98, in the
+                                                                       Metal5     channel above ``u_partition2``
+egress handshake, last, keep, channel     19     west edge of the      Metal3     y 1581.72 to 1611.96, 1.68 apart
+                                                 keep-out (x 1572.48)
+egress data (``out_data``)                64     south edge of the     Metal2     x 1582.08 to 1703.04, 1.92 apart
+                                                 keep-out (y 1572.48)
+context port (``m_axi_*``)                242    south edge            Metal2     x 1394.30 to 1626.82
+register port (``s_axil_*``)              109    south edge            Metal2     x 1627.58 to 1731.46
+``core_clk``                              1      south edge            Metal2     x 1572.00, the middle
+scan, reset and test                      19     south edge            Metal2     x 1732.22 to 1749.70
+========================================  =====  ====================  =========  ================================
+
+The south-edge pins are 0.2 wide and 1.0 deep, one every second Metal2
+track (0.96), in port order with ``core_clk`` at the middle. Metal2 carries
+no supply strap, so each of their wires leaves straight north. The positions
+above are pin centres for the egress pins and pin extents for the others.
+
+Cipher-side pin order
+~~~~~~~~~~~~~~~~~~~~~
+
+The egress pins follow the cipher engine's pin order, which is the cipher
+engine's input. ``flow/langholm_cmp/cipher_pin_order.txt`` holds it, one pin
+a line with its layer, edge and the point on the keep-out edge, and
+``flow/scripts/cipher_pin_order.tcl`` generates it from the outline in the
+top's settings.
+
+================================================  =============  =======  ======  ====================
+pins, in order                                    edge           layer    pitch   first pin
+================================================  =============  =======  ======  ====================
+``out_valid``, ``out_ready``, ``out_last``,       west edge of   Metal3   1.68    y 1581.72, 9.24
+``out_keep[0]`` to ``[7]``,                       the keep-out                    above the corner
+``out_channel[0]`` to ``[7]``, upward
+``out_data[0]`` to ``[63]``, eastward             south edge of  Metal2   1.92    x 1582.08, 9.6 east
+                                                  the keep-out                    of the corner
+================================================  =============  =======  ======  ====================
+
+Byte 0 of the data lies nearest the inner corner (1572.48, 1572.48), and
+byte 7 farthest from it. Each pitch is four tracks of its layer. Every
+egress pin is 0.2 wide and 1.0 deep on the block's side of the keep-out edge,
+and its end stops 0.1 short of the edge, clear of the keep-out's
+obstruction.
+
+Reserved tracks
+---------------
+
+Every fourth Metal4 track outside the SRAMs and every fourth Metal5 track
+across the L belong to the chip. The lines are counted from the block's
+origin.
+
+=========  ==========  =====================  ==================================
+layer      direction   reserved lines         extent
+=========  ==========  =====================  ==================================
+Metal4     vertical    x = 1.92 k, k 0 to     the L, except over the 28 SRAMs
+                       1638                   (24 in the partitions, 4 at the top)
+Metal5     horizontal  y = 1.68 k, k 0 to     the whole L
+                       1872
+=========  ==========  =====================  ==================================
+
+The block's routing grid leaves these tracks out, and the detailed router
+meets an obstruction 0.1 wide on each line, which it keeps at the layers'
+spacing of 0.21. A band of 0.26 on either side of each line therefore holds
+none of the block's metal. The LEF opens exactly that band, 0.52 wide,
+wherever the GDS holds no metal in it, and gives the rest of Metal4 and
+Metal5 as an obstruction with a design rule width of 0.2.
+
+Note that a chip wire of the minimum width (0.2) centred on a reserved line
+keeps only 0.16 from a block wire or via at the band's edge, less than the
+spacing of 0.21. The obstruction on each line is therefore 0.2 wide, the
+layers' minimum wire, and the block's metal keeps 0.31 from every line
+(runs p9 and t18), so that such a chip wire keeps the spacing. No block
+shape lies on a reserved line at either level.
+
+Supply
+------
+
+Each partition's grid is Metal1 rails, Metal4 and Metal5 straps 0.96 wide
+in VDD and VSS pairs every 40.32, centred between two reserved lines, and
+TopMetal1 straps 3.2 wide in pairs every 160.32, mirror-symmetric. The
+partition's supply pins are its TopMetal1 straps. The top's grid repeats the
+pattern in the top region with Metal5 pairs every 62.16, so that each
+channel of the west column holds one VDD and one VSS strap, and every
+partition strap end that faces a channel or the top region is joined to the
+nearest top Metal5 strap of its net.
+
+The chip connects to the block's TopMetal1 straps, which are its supply
+pins:
+
+===========================  ================================================
+item                         figure
+===========================  ================================================
+pins                         39 vertical TopMetal1 straps, 3.2 wide, VDD and
+                             VSS alternating every 80.16, the first (VSS) at
+                             x 87.92
+extent                       the full height west of x 1572.48; from y 0 to
+                             1570.84 east of it, below the keep-out
+TopMetal2                    no shape and no obstruction of the block: the
+                             chip may route TopMetal2 anywhere over it
+===========================  ================================================
+
+The strap pins reach 0.22 beyond the south and north edges of the outline.
+The LEF also lists, as supply pins, the Metal1 rail ends and Metal5 strap
+ends that meet the outline in the channels of the west column.
+
+IR drop
+-------
+
+The static IR-drop limit of 3% per rail is shared between the levels, since
+their drops add: 1.5% to the partition and 1.5% to the top.
+
+============================  ===========  ======================================
+level                         limit        measured
+============================  ===========  ======================================
+``lzjh_partition`` (run p9)   1.5%         0.15% (1.8 mV)
+``langholm_cmp`` (run t18)    1.5%         2.33% on VDD (28 mV) and 2.28% on VSS
+                                           (27.3 mV), in the partitions' area
+============================  ===========  ======================================
+
+The top's drop is over its share and is an open item of sign-off.
+
+Clocks
+------
+
+================  ====  =========  ===============================================
+clock             dir   period     notes
+================  ====  =========  ===============================================
+``core_clk``      in    6.666 ns   every port but ``s_axil_*`` is timed on its
+                                   rising edge; 40 ns in shift mode
+``s_axil_aclk``   out   13.333 ns  ``core_clk`` divided by two in the block and
+                                   forwarded; the register port is timed on it
+================  ====  =========  ===============================================
+
+The top's period is 6.666 ns, so that the divided clock stays within
+13.333 ns; the partitions are closed at 6.667 ns. ``s_axil_aclk`` rises on
+every second rising edge of ``core_clk``. Its rising edge reaches the port
+after that of ``core_clk`` at the ``core_clk`` port by the times below, as
+sign-off timed them in run t6 (early derate at the slow and typical corners,
+where the port captures setup, and late derate at the fast corner, where it
+captures hold).
+
+==========  ========
+corner      delay
+==========  ========
+slow        3.705 ns
+typical     2.404 ns
+fast        1.824 ns
+==========  ========
+
+The register port's input and output delays of 6.0 ns count from the
+``s_axil_aclk`` port, so the AXI4-Lite master is clocked by that pin. While
+``rst_n`` is low, the divider is held and ``s_axil_aclk`` stops low after
+completing its current phase. In shift mode ``test_mode`` selects
+``core_clk`` in place of the divided clock.
+
+Resets
+------
+
+======================  =============  =====================================================
+reset                   minimum        what it clears
+======================  =============  =====================================================
+``rst_n``               16 cycles of   everything on ``core_clk`` and the register file's
+                        ``core_clk``   configuration; the byte counters are cleared afterwards
+``s_axil_aresetn``      4 cycles of    the AXI4-Lite handshake and response state only
+                        the divided
+                        clock
+======================  =============  =====================================================
+
+Both resets are asserted asynchronously and released through a two-flop
+synchronizer, ``rst_n`` on ``core_clk`` at each level and
+``s_axil_aresetn`` on the divided clock. ``s_axil_aresetn`` must be
+asserted while ``s_axil_aclk`` runs, that is, while ``rst_n`` is high.
+After ``rst_n`` is released the byte counters take 256 cycles to clear, and
+``in_ready`` stays 0 until that is done and CONTROL.ENABLE is set. The
+memory side of the context port must be reset with ``rst_n``, since a
+burst that the reset cuts short is abandoned. The interface manual (section
+Resets) gives what each reset does alone.
+
+Scan and test mode
+------------------
+
+============  ==============  ============  =========================================
+mode          ``test_mode``   ``scan_en``   clocks
+============  ==============  ============  =========================================
+func          0               0             ``core_clk`` at 6.666 ns, divided clock
+shift         1               1             ``core_clk`` at 40 ns (25 MHz) everywhere
+============  ==============  ============  =========================================
+
+The top has eight chains, from ``scan_in[7:0]`` to ``scan_out[7:0]``, and
+each partition four, whose ports the top connects. In the gate-level shift
+simulation of run p9 each of the partition's chains held 735 to 738
+flops, all 2949 of its scan flops. Each of the top's chains (run t17) holds
+1121 to 1125 top flops ahead of two chains of one partition, 2594 to 2601
+flops in all, with 84 lockup latches over the eight chains. In shift mode each reset
+synchronizer passes its raw reset port, so a shift never resets a chain, and
+``test_mode`` holds every clock gate open. Where a chain passes from the
+divided clock's flops to ``core_clk``'s, a lockup latch is placed.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of each level from its final routed
+database into ``build/views/LEVEL``, after the flow has reached its final
+stage (``make final``). ``MANIFEST`` lists every view with its checksum.
+
+===============================  ==========================================================
+file                             contents
+===============================  ==========================================================
+``LEVEL.gds``                    the routed layout with every macro's GDS; at the top,
+                                 the partitions and all SRAMs
+``LEVEL.lef``                    the abstract: pins, obstructions, supply pins on
+                                 TopMetal1, reserved bands open
+``LEVEL_slow.lib``,              timing views at the three corners
+``LEVEL_typ.lib``,
+``LEVEL_fast.lib``
+``LEVEL.v``, ``LEVEL_supply.v``  the final netlist without supply pins, and with supply pins
+                                 and the fill cells and antenna diodes
+``LEVEL_slow.spef`` and so on    parasitics at each corner
+``LEVEL_func.sdc``,              the constraints of each mode, as sign-off reads them,
+``LEVEL_shift.sdc``              with propagated clocks
+===============================  ==========================================================
+
+A GDS keeps a macro cell whose geometry equals the macro's own GDS, reads in
+a missing or empty one, and fails when the cell differs, since the level was
+then built with another version of the macro. It also fails on a cell
+reference without shapes, except for the four cells of the SRAM kit that
+are empty in the kit's own GDS.
+
+In the partition's LEF, Metal1 to Metal3 carry the layout tool's own
+obstructions, Metal4 and Metal5 are obstructed except for the reserved
+bands (Metal4 also over the SRAMs), and TopMetal1 is open between the supply
+pins. In the top's LEF, TopMetal1 is obstructed as well, except at the
+supply pins, and the keep-out is obstructed on every layer up to TopMetal1.
+
+Timing views
+------------
+
+The views are written from the routed database in functional mode, one
+corner a session, with propagated clocks and the corner's parasitics.
+
+========  ===========================  ==========================  ===================
+corner    cells                        SRAMs                       RC
+========  ===========================  ==========================  ===================
+slow      1.08 V, 125 C                1.08 V, 125 C               maximum
+typical   1.20 V, 25 C                 1.20 V, 25 C                nominal
+fast      1.32 V, -40 C                1.32 V, -55 C               minimum
+========  ===========================  ==========================  ===================
+
+The platform holds one set of extraction rules, at nominal RC. Each level
+is extracted once with it, with the via resistances of the technology LEF,
+and the slow and fast SPEF give that capacitance times 1.12 and 0.88
+(``*C_UNIT 1.12 PF`` and ``*C_UNIT 0.88 PF``), the spread of the kit's other
+rule sets, which is what sign-off times at those corners.
+
+Every arc of a view is related to ``core_clk`` at the block's pin and holds
+the block's clock tree: inputs carry setup and hold constraints, outputs
+clock-to-output delays, and the clock pin its minimum and maximum tree
+latency. Each arc comes twice, the early times in the group with an
+``sdf_cond`` and the late times in the other. The setup and hold
+constraints already hold the block's 5% derates. The clock-to-output
+delays hold none, so a reader must apply the 5% cell derates, as the top
+does, to obtain the block's own early and late times; without them the
+latest clock-to-output reads 5% early. The views are written from
+constraints without the driving cells, so their arcs start from an ideal
+edge at the pins.
+
+The top's view, as written from run t7, gives ``s_axil_aclk`` no arc and
+relates the register port's pins to ``core_clk``; timed against the
+forwarded clock, they move by that clock's delay at the port, given above.
+The timing model also leaves out the ``set_max_delay`` of the register
+port's handshakes, so it is tighter than the constraints on those five
+outputs.
+
+The partition's views are checked against its routed timing by
+``make views-check``. At each corner every input is given a delay of zero
+and every output an output delay of zero against ``core_clk``, and the
+slack at each port of the routed partition, with that corner's parasitics,
+is compared with the slack of a netlist that holds only the view. That
+slack is the setup and hold requirement of an input and the latest and
+earliest clock-to-output time of an output. A difference above 1% of the
+period (66.7 ps) fails. Sign-off itself does not compare a block's Liberty
+with its layout; its nearest tolerance is the 1% that it allows between the
+Liberty figures of a committed view and a rebuilt one, and it fails a fast
+view that is within 10% as slow as the slow one.
+
+On run p9's partition both the hand-off views and the abstract that the
+top is built with, now written from each corner's parasitics, differ from
+the routed timing by at most 5.8 ps (typical corner). Written from nominal
+RC at every corner, as before run p9, the abstract differed from the routed
+partition with maximum RC by up to 199 ps in clock-to-output.
+
+Power
+-----
+
+Power is taken from sign-off's power check, on the sustained workload of the
+top-level bench (478 us of simulated traffic) with the final netlist and its
+parasitics at the signed-off period.
+
+============================  ========  ============
+level                         run       power
+============================  ========  ============
+``lzjh_partition`` (one)      p9        24.5 mW
+``langholm_cmp``              t18       178 mW
+============================  ========  ============
+
+The top's figure of run t18 covers the whole L with its four partitions.
+The split by clock, SRAMs and logic was not read for runs p9 and t18.
