@@ -6,8 +6,9 @@ work against the requirements and the plan alone. Each gives the case that
 fails, its severity, the fix now in the specification, and the test or run
 that covers it. The column "status" gives the result of that test
 or run at the commit named in the README: "passes" for a bench run that
-passes, a figure where the run reports one, "open" where the run has not
-been made.
+passes, a figure where the run reports one, "routes" where the level was
+routed with no global-routing edge short of tracks (partition run p9, top
+run t18), "open" where the run has not been made.
 
 Operation
 ---------
@@ -55,7 +56,7 @@ L5    serious   An 8-bit tag wraps and old rows match        Row G is cleared at
                 again.                                                                                   model test of 300 wraps
 L6    minor     ``rst_n`` just after a divided-clock edge    The divider is held by the synchronized     bench run ``resets``: every         passes
                 cuts the pulse short.                        reset registered once more.                 divider phase, pulse-width check
-L7    minor     A reset synchronizer on a chain resets it    Each reset synchronizer passes the raw      scan shift simulation               open
+L7    minor     A reset synchronizer on a chain resets it    Each reset synchronizer passes the raw      scan shift simulation               passes
                 in mid-shift.                                reset port in shift mode.
 ====  ========  ===========================================  ==========================================  ==================================  ===========
 
@@ -67,17 +68,17 @@ ID    severity  failing case                                 fix                
 ====  ========  ===========================================  ==========================================  ==================================  ===========
 B1    serious   The top region is too small at 62%.          q is chosen so that the top region is at    first placement, utilization        63.4% top
                                                              62%; p = P / q; S = 3q + 2c.                script
-B2    serious   Stacked SRAM rows with 40 um gaps overflow.  Gaps of at least 80 um with exits at both   partition global route              open
+B2    serious   Stacked SRAM rows with 40 um gaps overflow.  Gaps of at least 80 um with exits at both   partition global route              routes
                                                              ends.
-B3    serious   The inner strip and the channel under        ``u_partition1`` placed MX; strip at least  top global route, congestion map    open
+B3    serious   The inner strip and the channel under        ``u_partition1`` placed MX; strip at least  top global route, congestion map    routes
                 ``u_partition1`` overflow.                   150 um.
 B4    serious   Aligned run ends stall the ingress port.     64-bit context links and in-place swap;     bench run ``workload``: aligned     2605 B/kc
                                                              the aligned case is reported.               figure
 B5    serious   16-bit lane words cap egress at 4 bytes a    Lane queues assemble 64-bit beats.          bench run ``workload``:             2651 B/kc
                 cycle.                                                                                   incompressible figure
-B6    minor     South-edge wires use most TopMetal1 tracks   Partition TopMetal1 straps under 15%.       top global route                    open
+B6    minor     South-edge wires use most TopMetal1 tracks   Partition TopMetal1 straps under 15%.       top global route                    routes
                 over the south partitions.
-B7    minor     The SRAM read path leaves 0.6 ns.            6.0 ns budget; output registers beside the  placed and routed timing            open
+B7    minor     The SRAM read path leaves 0.6 ns.            6.0 ns budget; output registers beside the  placed and routed timing            +0.086 ns
                                                              SRAM.
 ====  ========  ===========================================  ==========================================  ==================================  ===========
 
