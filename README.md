@@ -42,8 +42,8 @@ in [runs/](runs/). Timing is at the slow corner (setup) and the fast corner
 
 | target | limit | measured | status |
 |---|---|---|---|
-| setup, core_clk 150 MHz, slow corner | 0 ns slack | partition +0.086 ns (p9, sign-off); top -0.245 ns (t17, flow's report); flat -0.116 ns (t17) | open at the top |
-| hold, fast corner | 0 ns slack | partition +0.075 ns (p9, sign-off); top +0.076 ns (t17); flat +0.019 ns | met |
+| setup, core_clk 150 MHz, slow corner | 0 ns slack | partition +0.086 ns (p9, sign-off); top -0.235 ns (t18, sign-off), -0.245 ns (t17, flow's report); flat -0.116 ns (t17) | open at the top |
+| hold, fast corner | 0 ns slack | partition +0.075 ns (p9, sign-off); top functional +0.076 ns (t17), shift mode -0.041 ns at s_axil_bready (t18, sign-off); flat +0.019 ns | open at the top in shift mode |
 | flat clock skew / insertion delay, all levels | 0.7 ns / 5.1 ns | 0.493 ns / 3.63 ns slow, 0.224 ns / 1.60 ns fast (t17) | met |
 | utilization, partitions and top | 62% | partition 70.1% (p9), top region 72.3% (t17), routed; 64.9% and 64.7% placed | open |
 | channels between partitions | at most 30 um | 25.2 um | met |
