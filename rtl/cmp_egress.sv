@@ -31,6 +31,35 @@ module cmp_egress
   localparam int QUEUE_DEPTH = 32;
   localparam int STAGING_DEPTH = 4;
 
+  // round-robin choices are one-hot, so that the port's grant and data select do not wait for an
+  // encoded lane number
+  function automatic logic [LANES-1:0] first_from(input logic [LANES-1:0] request, input logic [2:0] pointer);
+    logic [LANES-1:0] upper_choice;
+    logic [LANES-1:0] any_choice;
+    logic             upper_seen;
+    logic             any_seen;
+    upper_seen = 1'b0;
+    any_seen = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      upper_choice[lane] = request[lane] && 3'(lane) >= pointer && !upper_seen;
+      any_choice[lane] = request[lane] && !any_seen;
+      upper_seen = upper_seen || (request[lane] && 3'(lane) >= pointer);
+      any_seen = any_seen || request[lane];
+    end
+    return upper_seen ? upper_choice : any_choice;
+  endfunction
+
+  function automatic logic [2:0] lane_of(input logic [LANES-1:0] choice);
+    logic [2:0] lane_number;
+    lane_number = 3'd0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (choice[lane]) begin
+        lane_number = lane_number | 3'(lane);
+      end
+    end
+    return lane_number;
+  endfunction
+
   // link input registers
   logic [3:0]       link_valid_q;
   logic [3:0]       link_lane_q;
@@ -86,6 +115,10 @@ module cmp_egress
   logic [LANES-1:0]      writable;
   logic [LANES-1:0]      readable;
   logic                  stalled;
+  logic [LANES-1:0]      write_choice;
+  logic [LANES-1:0]      read_choice;
+  logic [LANES-1:0]      read_taken;
+  logic                  read_room;
   logic                  buffer_write;
   logic [2:0]            write_lane;
   logic [2:0]            write_pointer;
@@ -111,7 +144,13 @@ module cmp_egress
 
   // port
   logic [LANES-1:0]       candidate;
+  logic [LANES-1:0]       staged;
   logic [LANES-1:0]       candidate_last;
+  logic [LANES-1:0][7:0]  candidate_keep;
+  logic [LANES-1:0][7:0]  candidate_channel;
+  logic [LANES-1:0]       grant_choice;
+  logic [63:0]            lane_data;
+  logic [7:0]             out_channel_next;
   logic [LANES-1:0][3:0]  candidate_bytes;
   logic [LANES-1:0][31:0] candidate_sum;
   logic                   count_free;
@@ -121,7 +160,6 @@ module cmp_egress
   logic [2:0]             grant_pointer;
   logic                   grant_staged;
   logic                   grant_last;
-  logic [3:0]             grant_bytes;
   logic [63:0]            grant_data;
   logic [7:0]             grant_keep;
   logic [31:0]            grant_sum;
@@ -243,7 +281,7 @@ module cmp_egress
             beat_complete[lane] <= 1'b1;
             beat_sequence[lane] <= beat_sequence[lane] + 6'd1;
           end
-        end else if ((buffer_write && write_lane == 3'(lane)) || (load && grant && !grant_staged && grant_lane == 3'(lane))) begin
+        end else if (write_choice[lane] || (load && grant_choice[lane] && !staged[lane])) begin
           beat_words[lane] <= 2'd0;
           beat_complete[lane] <= 1'b0;
         end
@@ -270,7 +308,7 @@ module cmp_egress
       packet_channel_count[lane] = packet_channel_write[lane] - packet_read[lane];
       packet_end_count[lane] = packet_end_write[lane] - packet_read[lane];
       packet_push[lane] = packet_valid && packet_ready && packet_lane == 3'(lane);
-      packet_pop[lane] = load && grant && grant_last && grant_lane == 3'(lane);
+      packet_pop[lane] = load && grant_choice[lane] && candidate_last[lane];
     end
   end
 
@@ -319,25 +357,17 @@ module cmp_egress
   end
 
   always_comb begin
-    buffer_write = 1'b0;
-    write_lane = write_pointer;
-    for (int offset = 0; offset < LANES; offset++) begin
-      if (stalled && !buffer_write && writable[3'(32'(write_pointer) + offset)]) begin
-        buffer_write = 1'b1;
-        write_lane = 3'(32'(write_pointer) + offset);
-      end
-    end
+    write_choice = stalled ? first_from(writable, write_pointer) : '0;
+    buffer_write = stalled && writable != '0;
+    write_lane = buffer_write ? lane_of(write_choice) : write_pointer;
   end
 
   always_comb begin
-    buffer_read = 1'b0;
-    read_lane = read_pointer;
-    for (int offset = 0; offset < LANES; offset++) begin
-      if (!buffer_write && !buffer_read && 32'(staging_count) + 32'(fetch_first) + 32'(fetch_second) < STAGING_DEPTH && readable[3'(32'(read_pointer) + offset)]) begin
-        buffer_read = 1'b1;
-        read_lane = 3'(32'(read_pointer) + offset);
-      end
-    end
+    read_room = 32'(staging_count) + 32'(fetch_first) + 32'(fetch_second) < STAGING_DEPTH;
+    read_choice = first_from(readable, read_pointer);
+    buffer_read = !buffer_write && read_room && readable != '0;
+    read_taken = buffer_read ? read_choice : '0;
+    read_lane = buffer_read ? lane_of(read_choice) : read_pointer;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -358,14 +388,14 @@ module cmp_egress
         read_pointer <= read_lane + 3'd1;
       end
       for (int lane = 0; lane < LANES; lane++) begin
-        if (buffer_write && write_lane == 3'(lane)) begin
+        if (write_choice[lane]) begin
           queue_write[lane] <= queue_write[lane] + 6'd1;
         end
-        if (buffer_read && read_lane == 3'(lane)) begin
+        if (read_taken[lane]) begin
           queue_read[lane] <= queue_read[lane] + 6'd1;
         end
-        queued[lane] <= queued[lane] + 6'(buffer_write && write_lane == 3'(lane)) - 6'(staging_pop && staging_lane[staging_read] == 3'(lane));
-        queue_occupancy[lane] <= queue_occupancy[lane] + 6'(buffer_write && write_lane == 3'(lane)) - 6'(buffer_read && read_lane == 3'(lane));
+        queued[lane] <= queued[lane] + 6'(write_choice[lane]) - 6'(staging_pop && staging_lane[staging_read] == 3'(lane));
+        queue_occupancy[lane] <= queue_occupancy[lane] + 6'(write_choice[lane]) - 6'(read_taken[lane]);
       end
     end
   end
@@ -430,11 +460,12 @@ module cmp_egress
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
+      staged[lane] = queued[lane] != 6'd0;
       candidate_last[lane] = packet_end_count[lane] != 3'd0 && packet_end_sequence[lane][packet_read[lane][1:0]] == output_sequence[lane];
-      if (queued[lane] != 6'd0) begin
+      if (staged[lane]) begin
         candidate[lane] = staging_count != 3'd0 && staging_lane[staging_read] == 3'(lane);
       end else begin
-        candidate[lane] = beat_complete[lane] && !(buffer_write && write_lane == 3'(lane));
+        candidate[lane] = beat_complete[lane] && !write_choice[lane];
       end
       candidate[lane] = candidate[lane] && packet_channel_count[lane] != 3'd0 && (!candidate_last[lane] || count_free);
     end
@@ -445,26 +476,34 @@ module cmp_egress
     for (int lane = 0; lane < LANES; lane++) begin
       candidate_bytes[lane] = candidate_last[lane] ? {1'b0, packet_end_bytes[lane][packet_read[lane][1:0]]} + 4'd1 : 4'd8;
       candidate_sum[lane] = output_bytes[lane] + 32'(candidate_bytes[lane]);
+      for (int index = 0; index < 8; index++) begin
+        candidate_keep[lane][index] = 4'(index) < candidate_bytes[lane];
+      end
+      candidate_channel[lane] = packet_channel_entry[lane][packet_read[lane][1:0]];
     end
   end
 
+  // Every use of the granted lane's fields is qualified by the grant, so they are selected by
+  // AND-OR over the one-hot choice and read zero without a grant.
   always_comb begin
-    grant = 1'b0;
-    grant_lane = grant_pointer;
-    for (int offset = 0; offset < LANES; offset++) begin
-      if (!grant && candidate[3'(32'(grant_pointer) + offset)]) begin
-        grant = 1'b1;
-        grant_lane = 3'(32'(grant_pointer) + offset);
+    grant_choice = first_from(candidate, grant_pointer);
+    grant = candidate != '0;
+    grant_lane = grant ? lane_of(grant_choice) : grant_pointer;
+    grant_staged = (grant_choice & staged) != '0;
+    grant_last = (grant_choice & candidate_last) != '0;
+    grant_keep = '0;
+    grant_sum = '0;
+    lane_data = '0;
+    out_channel_next = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (grant_choice[lane]) begin
+        grant_keep = grant_keep | candidate_keep[lane];
+        grant_sum = grant_sum | candidate_sum[lane];
+        lane_data = lane_data | beat_data[lane];
+        out_channel_next = out_channel_next | candidate_channel[lane];
       end
     end
-    grant_staged = queued[grant_lane] != 6'd0;
-    grant_last = candidate_last[grant_lane];
-    grant_bytes = candidate_bytes[grant_lane];
-    grant_data = grant_staged ? staging_data[staging_read] : beat_data[grant_lane];
-    for (int index = 0; index < 8; index++) begin
-      grant_keep[index] = 4'(index) < grant_bytes;
-    end
-    grant_sum = candidate_sum[grant_lane];
+    grant_data = grant_staged ? staging_data[staging_read] : lane_data;
   end
 
   assign load = !out_valid || out_ready;
@@ -486,8 +525,12 @@ module cmp_egress
       if (load && grant) begin
         out_last <= grant_last;
         grant_pointer <= grant_lane + 3'd1;
-        output_sequence[grant_lane] <= output_sequence[grant_lane] + 6'd1;
-        output_bytes[grant_lane] <= grant_last ? 32'd0 : grant_sum;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (load && grant_choice[lane]) begin
+          output_sequence[lane] <= output_sequence[lane] + 6'd1;
+          output_bytes[lane] <= candidate_last[lane] ? 32'd0 : candidate_sum[lane];
+        end
       end
       if (load && grant && grant_last) begin
         count_valid <= 1'b1;
@@ -503,10 +546,10 @@ module cmp_egress
         out_data[8 * index +: 8] <= grant_keep[index] ? grant_data[8 * index +: 8] : 8'd0;
       end
       out_keep <= grant_keep;
-      out_channel <= packet_channel_entry[grant_lane][packet_read[grant_lane][1:0]];
+      out_channel <= out_channel_next;
     end
     if (load && grant && grant_last) begin
-      count_channel <= packet_channel_entry[grant_lane][packet_read[grant_lane][1:0]];
+      count_channel <= out_channel_next;
       count_bytes <= grant_sum;
     end
   end
