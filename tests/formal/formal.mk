@@ -46,3 +46,27 @@ $(MUTANT_RESULTS): $(FORMAL_BUILD)/%.result: mutant-prepare
 mutant-proofs: $(MUTANT_RESULTS)
 	cat $^
 	! grep -q MISMATCH $^
+
+# the egress unit's one-hot choices against the encoded ones they replaced
+#
+# The reference is the unit as of EGRESS_REFERENCE, read from the repository's history. The
+# design must prove equal to it, and a copy with one comparison of the choice changed must not.
+EGRESS_REFERENCE ?= ffef128^
+EGRESS_CHOICE := tests/formal/egress_choice
+
+.PHONY: egress-choice-proof
+egress-choice-proof:
+	rm -rf $(FORMAL_BUILD)/egress_choice
+	mkdir -p $(FORMAL_BUILD)/egress_choice/design $(FORMAL_BUILD)/egress_choice/planted
+	git show $(EGRESS_REFERENCE):rtl/cmp_egress.sv > $(FORMAL_BUILD)/egress_choice/reference.original.sv
+	for task in design planted; do \
+	  python3 $(EGRESS_CHOICE)/sram_ports.py $(FORMAL_BUILD)/egress_choice/reference.original.sv cmp_egress_reference \
+	    $(FORMAL_BUILD)/egress_choice/$$task/reference.sv || exit 1; \
+	  python3 $(EGRESS_CHOICE)/sram_ports.py rtl/cmp_egress.sv cmp_egress $(FORMAL_BUILD)/egress_choice/$$task/design.sv || exit 1; \
+	  cp rtl/lzjh_pkg.sv $(EGRESS_CHOICE)/choice.ys $(EGRESS_CHOICE)/combinational.txt $(FORMAL_BUILD)/egress_choice/$$task/; \
+	done
+	sed -i "0,/3'(lane) >= pointer \&\& !upper_seen/s//3'(lane) > pointer \&\& !upper_seen/" $(FORMAL_BUILD)/egress_choice/planted/design.sv
+	! cmp -s $(FORMAL_BUILD)/egress_choice/design/design.sv $(FORMAL_BUILD)/egress_choice/planted/design.sv
+	cd $(FORMAL_BUILD)/egress_choice/design && yosys -q -l proof.log choice.ys > /dev/null
+	cd $(FORMAL_BUILD)/egress_choice/planted && ! yosys -q -l proof.log choice.ys > /dev/null
+	grep -h "Equivalence successfully proven\|unproven .equiv cells in 'equiv_status" $(FORMAL_BUILD)/egress_choice/*/proof.log
