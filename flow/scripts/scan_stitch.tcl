@@ -3,9 +3,11 @@
 # The scan flops are ordered in a serpentine over bands of 50 um and cut into as many chains as
 # there are scan_in ports. A partition chain runs from scan_in to the scan_out of the same index.
 # At the top, where each scan_in feeds a partition chain, the top's own flops are put between the
-# port and the partition. No chain ends on a synchronizer's first stage. Where a chain passes from
-# one clock to another, a lockup latch, open while the launching clock is low, holds the bit for
-# half a period.
+# partition's scan_out and the port. The partitions' scan inputs then keep the nets that synthesis
+# gave them, so that the netlist stays equal to the synthesized one at every macro input (run t18
+# put the top's flops first, and the proof found the partitions' scan inputs changed). No chain
+# ends on a synchronizer's first stage. Where a chain passes from one clock to another, a lockup
+# latch, open while the launching clock is low, holds the bit for half a period.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {round(50.0 * $dbu)}]
@@ -168,11 +170,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {[$port getNet] eq "NULL"} {
     $port connect [odb::dbNet_create $block $input_name]
   }
-  set input_net [buffered_input [$port getNet] [[lindex $members 0] getLocation]]
+  set input_net [$port getNet]
 
-  # the partition chains that the port fed, behind the buffers that placement's repair put on the way
+  # the partition chains that the port feeds, behind the buffers that placement's repair put on
+  # the way
   set partition_pins {}
-  set path_cells {}
   set fanout [list $input_net]
   while {[llength $fanout]} {
     set net [lindex $fanout 0]
@@ -185,47 +187,69 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       if {[[$inst getMaster] getType] eq "BLOCK"} {
         lappend partition_pins $iterm
       } elseif {[repeater_output $inst] ne "NULL"} {
-        lappend path_cells $inst
         lappend fanout [repeater_output $inst]
       }
     }
   }
 
-  set previous $input_net
-  set previous_inst NULL
+  set output_bterm [$block findBTerm [string map {scan_in scan_out} $input_name]]
+  set tied [$output_bterm getNet]
+  if {[llength $partition_pins]} {
+    # the partition's scan_out ahead of the port, behind repair buffers
+    set path_cells {}
+    set net $tied
+    set source NULL
+    for {set depth 0} {$depth < 32 && $source eq "NULL"} {incr depth} {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "NULL"} {
+        error "$input_name: no driver of [$output_bterm getName]"
+      }
+      set inst [$driver getInst]
+      if {[[$inst getMaster] getType] eq "BLOCK"} {
+        set source $inst
+      } elseif {[repeater_output $inst] ne "NULL"} {
+        lappend path_cells $inst
+        set net [[$inst findITerm A] getNet]
+      } else {
+        error "$input_name: [$output_bterm getName] is driven by [$inst getName]"
+      }
+    }
+    set previous $net
+    set previous_clock [[$source findITerm core_clk] getNet]
+    set previous_domain core_clk
+  } else {
+    set previous [buffered_input $input_net [[lindex $members 0] getLocation]]
+    set previous_clock NULL
+    set previous_domain NULL
+  }
+
   foreach inst $members {
-    if {$previous_inst ne "NULL" && [clock_domain $previous_inst] ne [clock_domain $inst]} {
-      set previous [lockup $previous [[$previous_inst findITerm CLK] getNet] [$inst getLocation]]
+    if {$previous_domain ne "NULL" && $previous_domain ne [clock_domain $inst]} {
+      set previous [lockup $previous $previous_clock [$inst getLocation]]
     }
     [$inst findITerm SCD] connect $previous
     set previous [output_net $inst]
-    set previous_inst $inst
+    set previous_clock [[$inst findITerm CLK] getNet]
+    set previous_domain [clock_domain $inst]
   }
+  set last [lindex $members end]
 
-  # partitions run on core_clk
-  if {[llength $partition_pins] && [clock_domain $previous_inst] ne "core_clk"} {
-    set previous [lockup $previous [[$previous_inst findITerm CLK] getNet] [$previous_inst getLocation]]
-  }
-
+  $output_bterm disconnect
+  $output_bterm connect [port_buffer $previous [$last getLocation]]
   if {[llength $partition_pins]} {
-    foreach iterm $partition_pins {
+    remove_unloaded $path_cells
+  } elseif {[loads $tied] == 0} {
+    foreach iterm [$tied getITerms] {
+      set driver [$iterm getInst]
       $iterm disconnect
-      $iterm connect $previous
+      odb::dbInst_destroy $driver
     }
-    remove_unloaded [lreverse $path_cells]
-  } else {
-    set output_bterm [$block findBTerm [string map {scan_in scan_out} $input_name]]
-    set tied [$output_bterm getNet]
-    $output_bterm disconnect
-    $output_bterm connect [port_buffer $previous [$previous_inst getLocation]]
-    if {[loads $tied] == 0} {
-      foreach iterm [$tied getITerms] {
-        set driver [$iterm getInst]
-        $iterm disconnect
-        odb::dbInst_destroy $driver
-      }
-      odb::dbNet_destroy $tied
-    }
+    odb::dbNet_destroy $tied
   }
   puts "scan chain $chain: [llength $members] flops from $input_name"
 }
