@@ -29,6 +29,36 @@ proc metal5_straps {net layer} {
   return $straps
 }
 
+# a partition's supply pin shapes on a layer, in the top's coordinates, as {x1 y1 x2 y2}
+proc partition_supply_boxes {inst net_name layer} {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set boxes {}
+  foreach mpin [[$master findMTerm $net_name] getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[$shape getTechLayer] ne $layer} {
+        continue
+      }
+      set x1 [$shape xMin]
+      set x2 [$shape xMax]
+      set y1 [$shape yMin]
+      set y2 [$shape yMax]
+      if {$orient in {MY R180}} {
+        lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+      }
+      if {$orient in {MX R180}} {
+        lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+      }
+      lappend boxes [list [expr {$x1 + [$box xMin]}] [expr {$y1 + [$box yMin]}] \
+        [expr {$x2 + [$box xMin]}] [expr {$y2 + [$box yMin]}]]
+    }
+  }
+  return $boxes
+}
+
 set stubs 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -36,61 +66,39 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  set orient [$inst getOrient]
-  set width [$master getWidth]
-  set height [$master getHeight]
   foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     set straps [metal5_straps $net $metal5]
     set swire [odb::dbSWire_create $net ROUTED]
-    foreach mpin [[$master findMTerm $net_name] getMPins] {
-      foreach shape [$mpin getGeometry] {
-        if {[$shape getTechLayer] ne $top_metal} {
+    foreach strap_box [partition_supply_boxes $inst $net_name $top_metal] {
+      lassign $strap_box x1 y1 x2 y2
+      # south end, then north end, unless the outline meets the die edge there
+      foreach {end edge direction} [list $y1 [$box yMin] -1 $y2 [$box yMax] 1] {
+        if {$edge == [$die yMin] || $edge == [$die yMax]} {
           continue
         }
-        set x1 [$shape xMin]
-        set x2 [$shape xMax]
-        set y1 [$shape yMin]
-        set y2 [$shape yMax]
-        if {$orient in {MY R180}} {
-          lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
-        }
-        if {$orient in {MX R180}} {
-          lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
-        }
-        set x1 [expr {$x1 + [$box xMin]}]
-        set x2 [expr {$x2 + [$box xMin]}]
-        set y1 [expr {$y1 + [$box yMin]}]
-        set y2 [expr {$y2 + [$box yMin]}]
-
-        # south end, then north end, unless the outline meets the die edge there
-        foreach {end edge direction} [list $y1 [$box yMin] -1 $y2 [$box yMax] 1] {
-          if {$edge == [$die yMin] || $edge == [$die yMax]} {
-            continue
-          }
-          set target ""
-          foreach strap $straps {
-            lassign $strap strap_x1 strap_x2 centre
-            set distance [expr {($centre - $edge) * $direction}]
-            if {$distance > 0 && $distance < $reach && $strap_x1 <= $x1 && $strap_x2 >= $x2} {
-              if {$target eq "" || $distance < [expr {($target - $edge) * $direction}]} {
-                set target $centre
-              }
+        set target ""
+        foreach strap $straps {
+          lassign $strap strap_x1 strap_x2 centre
+          set distance [expr {($centre - $edge) * $direction}]
+          if {$distance > 0 && $distance < $reach && $strap_x1 <= $x1 && $strap_x2 >= $x2} {
+            if {$target eq "" || $distance < [expr {($target - $edge) * $direction}]} {
+              set target $centre
             }
           }
-          if {$target eq ""} {
-            error "no $net_name Metal5 strap within reach of [$inst getName]'s strap at x [expr {$x1 / double($dbu)}] um"
-          }
-          set from [expr {$end - $direction * $overlap}]
-          set to [expr {$target + $direction * $pad}]
-          odb::dbSBox_create $swire $top_metal [expr {min($x1, $x2)}] [expr {min($from, $to)}] \
-            [expr {max($x1, $x2)}] [expr {max($from, $to)}] STRIPE
-          set centre_x [expr {($x1 + $x2) / 2}]
-          foreach offset [list [expr {-$cut_pitch}] 0 $cut_pitch] {
-            odb::dbSBox_create $swire $cut [expr {$centre_x + $offset}] $target STRIPE
-          }
-          incr stubs
         }
+        if {$target eq ""} {
+          error "no $net_name Metal5 strap within reach of [$inst getName]'s strap at x [expr {$x1 / double($dbu)}] um"
+        }
+        set from [expr {$end - $direction * $overlap}]
+        set to [expr {$target + $direction * $pad}]
+        odb::dbSBox_create $swire $top_metal [expr {min($x1, $x2)}] [expr {min($from, $to)}] \
+          [expr {max($x1, $x2)}] [expr {max($from, $to)}] STRIPE
+        set centre_x [expr {($x1 + $x2) / 2}]
+        foreach offset [list [expr {-$cut_pitch}] 0 $cut_pitch] {
+          odb::dbSBox_create $swire $cut [expr {$centre_x + $offset}] $target STRIPE
+        }
+        incr stubs
       }
     }
   }
