@@ -45,6 +45,7 @@ export TNS_END_PERCENT = 100
 export CTS_ARGS = -max_skew 0.3
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/placing.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export KEEP_REGISTER_PLACES = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 # Late data read 15% slower than the tables, the layout tool's default for designs with clock gates,
 # and 0.2 ns kept in hand after the tree: at 5% and 0.05 ns the routed top missed setup by 0.563 ns
@@ -53,6 +54,9 @@ export TIMING_AIM = 1.15
 export SETUP_SLACK_MARGIN = 0.2
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_REPORT_METRICS = 1
+# shift-mode hold at the register port's inputs
+export DELAYED_INPUTS = s_axil_aresetn s_axil_awvalid s_axil_awaddr* s_axil_wvalid s_axil_wdata* s_axil_wstrb* s_axil_bready s_axil_arvalid s_axil_araddr* s_axil_rready
+export PORT_DELAY_CELL = sg13g2_dlygate4sd3_1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_global_route.tcl

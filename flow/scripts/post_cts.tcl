@@ -11,12 +11,48 @@ set_propagated_clock [all_clocks]
 source $::env(LAYOUT_HOOKS)
 aim_at_signoff $::env(TIMING_AIM)
 estimate_parasitics -placement
+if {[info exists ::env(KEEP_REGISTER_PLACES)]} {
+  set register_places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isSequential] || [string match clkbuf_* [$inst getName]]} {
+      lappend register_places [$inst getName] [$inst getLocation]
+    }
+  }
+}
 repair_timing_helper
+
+# registers and clock buffers back near where the tree found them
+#
+# The repair also moves cells off the supply rails that sag most. In run t19 it took two
+# registers of one clock leaf and their leaf buffer 1000 um away from the other six, whose clock
+# pins then saw 0.374 ns of slew. Cells moved further than 20 um go back, and the legalization
+# below makes room for them. Putting back every moved register (6988 in run t20) displaced the
+# legalization by up to 1311 um.
+if {[info exists ::env(KEEP_REGISTER_PLACES)]} {
+  set reach [expr {20 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set moved 0
+  foreach {name location} $register_places {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lassign $location x0 y0
+    if {abs($x - $x0) + abs($y - $y0) > $reach} {
+      $inst setLocation $x0 $y0
+      incr moved
+    }
+  }
+  puts "registers and clock buffers put back: $moved"
+}
 
 # Functional and shift mode both hold scan_en and test_mode, so their nets get their buffer trees
 # from a repair that takes ports under case analysis too. Made before the tree, it cost the
 # partition's SRAM loops 0.5 ns of setup (run p6).
 buffer_held_ports
+if {[info exists ::env(DELAYED_INPUTS)]} {
+  source $::env(FLOW_SCRIPTS)/port_delays.tcl
+}
 source $::env(FLOW_SCRIPTS)/placing.tcl
 detailed_placement
 check_placement -verbose
