@@ -160,6 +160,35 @@ proc lockup {data clock_net location} {
   return $output
 }
 
+# A lockup latch never follows a synchronizer's first stage, which may feed its own second stage
+# alone (run t21 failed the crossing check so). Where the next flop runs on another clock, the
+# second stage is moved up behind the first.
+set by_name {}
+foreach inst $flops {
+  dict set by_name [$inst getName] $inst
+}
+set ordered {}
+set placed {}
+set moved {}
+for {set index 0} {$index < [llength $flops]} {incr index} {
+  set inst [lindex $flops $index]
+  set name [$inst getName]
+  if {[dict exists $moved $name]} {
+    continue
+  }
+  lappend ordered $inst
+  dict set placed $name 1
+  set second [string map {{stage\[0\]} {stage\[1\]} {stage[0]} {stage[1]}} $name]
+  set next [lindex $flops [expr {$index + 1}]]
+  if {$second ne $name && [dict exists $by_name $second] && ![dict exists $placed $second] && $next ne "" &&
+      [$next getName] ne $second &&
+      [clock_domain $next] ne [clock_domain $inst]} {
+    lappend ordered [dict get $by_name $second]
+    dict set moved $second 1
+  }
+}
+set flops $ordered
+
 for {set chain 0} {$chain < $chains} {incr chain} {
   set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
   if {[string match {*.stage\[0\]*} [[lindex $members end] getName]]} {
