@@ -100,6 +100,8 @@ $(FLOW_BUILD)/%/floorplan.sum: $(FLOW_BUILD)/%/synth.v $$(FLOORPLAN_INPUTS_$$*) 
 $(FLOW_BUILD)/%/floorplan.odb: $(FLOW_BUILD)/%/floorplan.sum
 	mkdir -p $(call FLOW_RESULTS,$*)
 	rm -f $(call FLOW_RESULTS,$*)/[2-6]_*
+	# the later stages' databases in the results folder are gone, so they run again
+	rm -f $(FLOW_BUILD)/$*/cts.sum
 	cp $(FLOW_BUILD)/$*/synth.v $(call FLOW_RESULTS,$*)/1_2_yosys.v
 	cp constraints/$*/func.sdc $(call FLOW_RESULTS,$*)/1_2_yosys.sdc
 	$(call FLOW_STAGE,$*) do-1_synth do-floorplan > $(FLOW_BUILD)/$*/floorplan.log 2>&1
