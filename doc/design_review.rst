@@ -8,7 +8,7 @@ that covers it. The column "status" gives the result of that test
 or run at the commit named in the README: "passes" for a bench run that
 passes, a figure where the run reports one, "routes" where the level was
 routed with no global-routing edge short of tracks (partition run p9, top
-run t18), "open" where the run has not been made.
+run t23), "open" where the run has not been made.
 
 Operation
 ---------
@@ -130,6 +130,14 @@ C11    A lane's list of packet starts holds four; with  A lane's words wait in i
        it full, a one-beat packet's end reaches         their packet's start has an entry.              +egress_queues`` at the seeds that
        assembly before its start is taken, and the                                                      failed
        end pointer overruns the list.
+C12    Fed over the top region's straps alone, each     Every partition strap is covered by a top       sign-off ``ir`` (run t23)
+       partition's current crosses the strap-end stubs  strap and is a supply pin of the top
+       and the channels' Metal5 straps, and the top
+       dropped 2.33% (run t18).
+C13    With the top's flops ahead of a partition's      The top's flops follow the partitions' chains   sign-off ``equiv`` and ``rtl``; scan
+       chain, the partition's ``scan_in`` pins differ                                                   shift simulation
+       from the synthesized netlist at every macro
+       input that a proof compares.
 =====  ===============================================  ==============================================  =======================================
 
 Second review

@@ -12,7 +12,7 @@ floorplan and its derivation in the specification (Langholm-CMP
 specification, section Floorplan).
 
 Unless a run is named, a figure below is a design figure of the floorplan
-and pin scripts, which the routed databases of runs p9 (partition) and t18
+and pin scripts, which the routed databases of runs p9 (partition) and t23
 (top) keep.
 
 Outline
@@ -137,7 +137,9 @@ partition's supply pins are its TopMetal1 straps. The top's grid repeats the
 pattern in the top region with Metal5 pairs every 62.16, so that each
 channel of the west column holds one VDD and one VSS strap, and every
 partition strap end that faces a channel or the top region is joined to the
-nearest top Metal5 strap of its net.
+nearest top Metal5 strap of its net. Each partition strap is covered by a
+strap of the top and is a supply pin of the top as well, so that the chip
+feeds the partitions directly.
 
 The chip connects to the block's TopMetal1 straps, which are its supply
 pins:
@@ -145,11 +147,14 @@ pins:
 ===========================  ================================================
 item                         figure
 ===========================  ================================================
-pins                         39 vertical TopMetal1 straps, 3.2 wide, VDD and
+top straps                   39 vertical TopMetal1 straps, 3.2 wide, VDD and
                              VSS alternating every 80.16, the first (VSS) at
                              x 87.92
-extent                       the full height west of x 1572.48; from y 0 to
-                             1570.84 east of it, below the keep-out
+partition straps             16 in each partition (8 VDD, 8 VSS), 3.2 wide,
+                             over the partition's height, 64 in all
+extent                       the top straps run the full height west of
+                             x 1572.48, and from y 0 to 1570.84 east of it,
+                             below the keep-out
 TopMetal2                    no shape and no obstruction of the block: the
                              chip may route TopMetal2 anywhere over it
 ===========================  ================================================
@@ -168,11 +173,12 @@ their drops add: 1.5% to the partition and 1.5% to the top.
 level                         limit        measured
 ============================  ===========  ======================================
 ``lzjh_partition`` (run p9)   1.5%         0.15% (1.8 mV)
-``langholm_cmp`` (run t18)    1.5%         2.33% on VDD (28 mV) and 2.28% on VSS
-                                           (27.3 mV), in the partitions' area
+``langholm_cmp`` (run t23)    1.5%         0.31% on VDD (3.7 mV) and 0.31% on VSS
+                                           (3.8 mV), each partition at 24.48 mW
 ============================  ===========  ======================================
 
-The top's drop is over its share and is an open item of sign-off.
+The top's figure is read with each partition as a block whose current enters
+at its supply pins, so the two levels' drops add to at most 0.46%.
 
 Clocks
 ------
@@ -244,9 +250,10 @@ shift         1               1             ``core_clk`` at 40 ns (25 MHz) every
 The top has eight chains, from ``scan_in[7:0]`` to ``scan_out[7:0]``, and
 each partition four, whose ports the top connects. In the gate-level shift
 simulation of run p9 each of the partition's chains held 735 to 738
-flops, all 2949 of its scan flops. Each of the top's chains (run t17) holds
-1121 to 1125 top flops ahead of two chains of one partition, 2594 to 2601
-flops in all, with 84 lockup latches over the eight chains. In shift mode each reset
+flops, all 2949 of its scan flops. Each of the top's chains runs from its
+``scan_in`` port through two chains of one partition and then through 1121
+to 1125 of the top's flops to ``scan_out``, 2594 to 2601 flops in all (run
+t21). In shift mode each reset
 synchronizer passes its raw reset port, so a shift never resets a chain, and
 ``test_mode`` holds every clock gate open. Where a chain passes from the
 divided clock's flops to ``core_clk``'s, a lockup latch is placed.
@@ -355,8 +362,9 @@ parasitics at the signed-off period.
 level                         run       power
 ============================  ========  ============
 ``lzjh_partition`` (one)      p9        24.5 mW
-``langholm_cmp``              t18       178 mW
+``langholm_cmp``              t23       177.4 mW
 ============================  ========  ============
 
-The top's figure of run t18 covers the whole L with its four partitions.
-The split by clock, SRAMs and logic was not read for runs p9 and t18.
+The top's figure of run t23 covers the whole L with its four partitions at
+24.48 mW each. The split by clock, SRAMs and logic was not read for runs
+p9 and t23.

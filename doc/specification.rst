@@ -436,7 +436,11 @@ raw reset port, so a shift never resets a chain.
 
 Modes are ``func`` (``test_mode`` and ``scan_en`` held at 0) and ``shift``
 (both held at 1, core_clk at 40 ns). Clock gates are ``sg13g2_slgcp_1``
-behind a wrapper, with ``test_mode`` on the test enable.
+behind a wrapper, with ``test_mode`` on the test enable. Each of the top's
+eight chains runs from its ``scan_in`` port through two chains of one
+partition and then through the top's own flops to ``scan_out``, so the
+partitions' scan inputs keep the nets of the synthesized netlist. No chain
+ends on a synchronizer's first stage, and no lockup latch follows one.
 
 Skew and insertion delay are measured on the flat design, the top and its
 four partitions together, at the slow and the fast corner. The sinks of a
@@ -586,7 +590,9 @@ pitch (62.16 um) divides the distance between the two channels of the west
 column, so that each channel holds a VDD and a VSS strap. Each partition
 strap end that faces a channel or the top region is carried on by a
 TopMetal1 stub to the nearest top Metal5 strap of its net and joined to it
-there. On the reserved Metal4 and Metal5 lines the detailed router meets a
+there. Each partition strap is also covered by a top strap and is a supply
+pin of the top, so that the chip's TopMetal2 feeds the partitions where it
+crosses them. On the reserved Metal4 and Metal5 lines the detailed router meets a
 thin obstruction, which keeps its jogs and via pads off them. The static IR-drop
 limit of 3% is shared 1.5% to the top and 1.5% to the partition.
 

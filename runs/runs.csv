@@ -41,3 +41,8 @@ t14,16d0f09,langholm_cmp,detailed route,-0.258,-18.3,0.039,2601,85,2007304,,one 
 t15,16d0f09,langholm_cmp,detailed route,-0.245,-17.6,0.076,,85,2007304,,ECO rounds on sign-off's reading with 0.35 ns margin
 t16,16d0f09,langholm_cmp,detailed route,-0.609,-49.9,0.091,,85,2007304,,top synthesized at high effort for speed
 t17,eed2c19,langholm_cmp,detailed route,-0.245,-17.6,0.076,,85,2007304,,as t15; flat setup -0.116 ns; flat skew 0.493 ns; utilization 72.3%
+t19,ffef128,langholm_cmp,detailed route,0.103,0,0.009,,83,2007304,,flow scripts as committed in 02f2df2 and 3776fae; one-hot egress choices; partitions' scan chains first; partition straps as supply pins; port delay cells; sign-off +0.142/-0.010 ns; clock slew 374 ps
+t20,063cc77,langholm_cmp,detailed route,0.200,0,0.085,,83,2007304,,t19 with the port delays and a first form of b4a04e7: every moved register put back after the tree; clock slew 528 ps
+t21,b4a04e7,langholm_cmp,detailed route,0.066,0,0.045,,83,2007304,,registers and clock buffers moved over 20 um put back; sign-off slack and clocks pass; crossings fail at u_axil_reset
+t22,d2795da,langholm_cmp,detailed route,,,,,,2007304,,uncommitted stitching: synchronizer pairs in every chain; changed the partition's chains; not used
+t23,cb54cb7,langholm_cmp,detailed route,0.291,0,0.052,,83,2007304,,second stage behind first only where the clock changes; sign-off +0.299/+0.018 ns; flat +0.193/+0.015 ns

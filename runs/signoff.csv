@@ -6,19 +6,19 @@ langholm_cmp,bench_flush_latency_cycles,31
 langholm_cmp,bench_incompressible_bytes_per_kcycle,3181
 langholm_cmp,bench_incompressible_egress_bytes_per_kcycle,3549
 langholm_cmp,bench_ingress_bytes_per_kcycle,4070
-langholm_cmp,cell_area_um2,1.16936e+06
+langholm_cmp,cell_area_um2,1.13768e+06
 langholm_cmp,core_area_um2,9.89077e+06
 langholm_cmp,die_area_um2,9.89077e+06
 langholm_cmp,excepted_endpoints,10
 langholm_cmp,exceptions,6
-langholm_cmp,hold_slack_ns,-0.041483
+langholm_cmp,hold_slack_ns,0.018292
 langholm_cmp,max_delays_ns,13.333
 langholm_cmp,period_ns,6.666
-langholm_cmp,power_mw,178.004
-langholm_cmp,setup_slack_ns,-0.234772
-langholm_cmp,synth_cells,48055
-langholm_cmp,timed_endpoints,42422
-langholm_cmp,wire_length_um,4.72232e+06
+langholm_cmp,power_mw,177.43
+langholm_cmp,setup_slack_ns,0.298729
+langholm_cmp,synth_cells,45669
+langholm_cmp,timed_endpoints,42413
+langholm_cmp,wire_length_um,4.67661e+06
 lzjh_partition,bench_cycles,67696
 lzjh_partition,bench_egress_bytes_per_kcycle,2895
 lzjh_partition,bench_flush_latency_cycles,31

@@ -18,49 +18,55 @@ protocol models in [doc/protocol_model.rst](doc/protocol_model.rst).
 
 ## Status
 
-The design is **not signed off**. The partition `lzjh_partition` has
-**SIGNOFF PASS** (29 checks, run p9, commit c26f27d). The top `langholm_cmp`
-is routed at full size with GDS but still misses setup by 0.245 ns in the
-egress output select, its static IR drop is over its share, and its
-equivalence checks are open; it is not signed off. Its whole `signoff run` is
-recorded in [runs/](runs/) with every miss. Every open item stands in
-[signoff/pending](signoff/pending) with its figure and cause.
+Both levels have **SIGNOFF PASS**: the partition `lzjh_partition` with 29
+checks (run p10, commit cb54cb7, on the routed layout of run p9) and the top
+`langholm_cmp` with 30 checks (run t23, commit cb54cb7). The design is
+**not released**: the project's own checks still find clock trunk wiring off
+Metal4 and Metal5 (partition 1 piece, top 17 pieces) and utilization over
+62% at both levels, the flow's own equivalence proof of the routed top ends
+inconclusive, and the router's last report at the top counts 83
+violations beside the cipher keep-out. Each stands in
+[signoff/pending](signoff/pending) with its figure and cause, and no release
+run was made.
 
 **RTL freeze** was declared at commit 1101240. Changes since, each with
 its report or failing test as the reason: the ingress port registered at
 the channel's mouth with a skid buffer (setup -5.81 ns, run t7), the shadow
 serving both SRAMs of a slot at once (throughput 3886), the egress holding
 a lane's words until their packet's start is noted (a failing bench run),
-and the egress arrays declared packed (the register comparison). The die is
+the egress arrays declared packed (the register comparison), and the
+egress unit's round-robin choices made one-hot (setup -0.235 ns, run t18;
+proved equal to the previous unit by `make egress-choice-proof`). The die is
 the square of S = 3144.96 um; the partition outline is p x q = 1311.36 x
 1031.52 um, with 25.2 um channels in the west column.
 
 Figures come from partition run p9 (commit e4e249f, whole sign-off at
-c26f27d) and top runs t17 and t18 (commits eed2c19 and 61408c6, whole sign-off of t18), recorded
-in [runs/](runs/). Timing is at the slow corner (setup) and the fast corner
-(hold) with 5% OCV and 200 ps setup uncertainty, from extracted parasitics.
+c26f27d, repeated as run p10 at commit cb54cb7 on the same routed DEF)
+and top run t23 (commit cb54cb7), recorded in [runs/](runs/). Timing is
+at the slow corner (setup) and the fast corner (hold) with 5% OCV and
+200 ps setup uncertainty, from extracted parasitics.
 
 | target | limit | measured | status |
 |---|---|---|---|
-| setup, core_clk 150 MHz, slow corner | 0 ns slack | partition +0.086 ns (p9, sign-off); top -0.235 ns (t18, sign-off), -0.245 ns (t17, flow's report); flat -0.116 ns (t17) | open at the top |
-| hold, fast corner | 0 ns slack | partition +0.075 ns (p9, sign-off); top functional +0.076 ns (t17), shift mode -0.041 ns at s_axil_bready (t18, sign-off); flat +0.019 ns | open at the top in shift mode |
-| flat clock skew / insertion delay, all levels | 0.7 ns / 5.1 ns | 0.493 ns / 3.63 ns slow, 0.224 ns / 1.60 ns fast (t17) | met |
-| utilization, partitions and top | 62% | partition 70.1% (p9), top region 72.3% (t17), routed; 64.9% and 64.7% placed | open |
+| setup, core_clk 150 MHz, slow corner | 0 ns slack | partition +0.086 ns (p9, sign-off); top +0.299 ns (t23, sign-off), +0.291 ns (t23, flow's report); flat +0.193 ns (t23) | met |
+| hold, fast corner | 0 ns slack | partition +0.075 ns (p9, sign-off); top +0.041 ns functional and +0.018 ns in shift mode, both at in_data[20] (t23, sign-off); flat +0.015 ns (t23) | met |
+| flat clock skew / insertion delay, all levels | 0.7 ns / 5.1 ns | 0.509 ns / 3.39 ns slow, 0.233 ns / 1.51 ns fast (t23) | met |
+| utilization, partitions and top | 62% | partition 70.1% (p9), top region 70.7% (t23), routed; 64.9% and 64.7% placed (p9, t17) | open |
 | channels between partitions | at most 30 um | 25.2 um | met |
-| static IR drop | 1.5% each level | partition 0.15% (p9); top VDD 2.33%, VSS 2.28% inside the partitions' area (t18) | open at the top |
-| DRC and LVS | clean | both levels clean (p9, t18) | met |
-| clock trunks on Metal4 and Metal5 only | no violation | partition 1 piece, 3.66 um at its clock pin (p9); top 22 pieces, 83.28 um (t17) | open |
-| one empty site beside the listed cells | no violation | partition 0, top 0 | met |
-| no block wire on a reserved track | no violation | partition 0 (p9); top 0 (t18) | met |
-| scan shift through every chain | all chains | partition 4 of 4, top 8 of 8 with the partitions' chains (t17) | met |
-| four-state reset, control outputs known | none unknown | both levels, RTL and netlist | met |
+| static IR drop | 1.5% each level | partition 0.15% (p9); top 0.31% on each rail with the partitions' 24.48 mW each (t23) | met |
+| DRC and LVS | clean | both levels clean (p10, t23) | met |
+| clock trunks on Metal4 and Metal5 only | no violation | partition 1 piece, 3.66 um at its clock pin (p9); top 17 pieces, 66.12 um (t23) | open |
+| one empty site beside the listed cells | no violation | partition 0, top 0 (t23) | met |
+| no block wire on a reserved track | no violation | partition 0 (p9); top 0 (t23) | met |
+| scan shift through every chain | all chains | partition 4 of 4, top 8 of 8 with the partitions' chains (t23) | met |
+| four-state reset, control outputs known | none unknown | both levels, RTL and netlist (t23) | met |
 | bench runs (Verilator) | all pass | 12 of 12 | met |
 | throughput, workload run | at least 4000 bytes/kcycle | 4070 | met |
 | flush latency, idle lane | at most 36 cycles | 31 | met |
 | coverage, lines and branches | 90% a module | met (sign-off `coverage`, both levels) | met |
-| mutants caught, all / control | 85% / 70% | partition 86.7% / 95% (p9); top 86.7% / 95% | met |
-| equivalence to the RTL | proved | partition proved (p9); top: 8 partition scan_in pins differ and the flow's proof ran out of time (t18) | open at the top |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition PASS (29 checks); top FAIL: equiv, rtl, ir; open: slack (25 passed, t18) | open at the top |
+| mutants caught, all / control | 85% / 70% | partition 86.7% / 95% (p9); top 86.7% / 95% (t21) | met |
+| equivalence to the RTL | proved | partition proved (p9); top: sign-off's `equiv` proves the routed netlist equal to the synthesized one (t23); sign-off's `rtl` matches it to the RTL, 784 of 28700 points by 20,000 random cycles rather than proof (t23); the flow's own proof of the routed top ends inconclusive | met by sign-off; the flow's proof open |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition PASS (29 checks, p10); top PASS (30 checks, t23) | met |
 
 The three layout rule checks, the scan and reset simulations, flat timing,
 skew and insertion delay and utilization are the project's own scripts
