@@ -212,7 +212,7 @@ foreach bterm [$block getBTerms] {
 
 # scan chains: every scan flop is stitched and enabled by scan_en
 #
-# Nets count as one through the buffers and pairs of inverters that placement puts on them.
+# A chain starts at a scan flop or, at the top, at a partition's scan input. Nets count as one through the buffers and pairs of inverters that placement puts on them.
 proc buffered {net} {
   set found [list $net 0]
   set nets [list $net]
@@ -245,6 +245,14 @@ foreach bterm [$block getBTerms] {
 set flops 0
 set heads 0
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[string match scan_in* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL" && [$iterm getNet] in $starts} {
+        incr heads
+      }
+    }
+    continue
+  }
   if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
     continue
   }
