@@ -2,10 +2,13 @@
 #
 # The reference and its box ports lie in in/ref.v and in/ref.v.boxes, the netlist in in/net.v and
 # the synthesis stages in in/stages, one folder below the folder where eqcheck runs.
-# Usage: tclsh eqcheck_job.tcl TOP CLOCKS RESETS CONSTANTS WALL_SECONDS THREADS LIBERTY...
-# with CLOCKS a list of ports, RESETS and CONSTANTS lists of port and value pairs.
-lassign $argv top clocks resets constants wall threads
-set libraries [lrange $argv 6 end]
+# Usage: tclsh eqcheck_job.tcl TOP CLOCKS RESETS CONSTANTS UNDEFINED WALL_SECONDS THREADS LIBERTY...
+# with CLOCKS a list of ports, RESETS and CONSTANTS lists of port and value pairs, and UNDEFINED
+# either each (the netlist agrees for every value of an x of the reference) or any (it may take
+# any value there).
+lassign $argv top clocks resets constants undefined wall threads
+set libraries [lrange $argv 7 end]
+set golden_x [dict get {each free any dont_care} $undefined]
 
 proc quoted {items} {
   return "\[[join [lmap item $items { string cat ' $item ' }] {, }]\]"
@@ -21,7 +24,7 @@ puts "verilog_design1_top: '$top'"
 puts "verilog_design2_top: '$top'"
 puts "liberty_files: [quoted $libraries]"
 puts "mode: replace"
-puts "golden_x: free"
+puts "golden_x: $golden_x"
 puts "coarse_cells: true"
 puts "clock: [quoted $clocks]"
 # Clock gates and the divided clock make several clocks, so glitches on clocks and resets are
