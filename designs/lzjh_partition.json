@@ -63,7 +63,18 @@
     "seconds": 40,
     "instance": "dut.u_partition0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=incompressible",
+      "+test=directed",
+      "+test=tagwrap",
+      "+test=flow +ingress_stall +egress_queues",
+      "+test=errors",
+      "+test=registers",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_bursts +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=handover",
+      "+test=long_runs",
+      "+test=switching +memory=one_port"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1551,6 +1551,31 @@ module langholm_cmp_tb;
     check_counters(80, 86);
   endtask
 
+  // whether the output of second depends on bit bit_index of the old byte at
+  // address, with second's own byte for that address as the other value
+  function automatic bit old_bit_decides(int channel, const ref byte unsigned first [$], const ref byte unsigned second [$],
+                                         input int address, input int bit_index);
+    lzjh_encoder kept;
+    lzjh_encoder changed;
+    byte unsigned value;
+    kept = new();
+    kept.copy_state(encoders[channel]);
+    kept.encode(first);
+    changed = new();
+    changed.copy_state(kept);
+    value = changed.history[address];
+    value[bit_index] = second[(address - kept.write_pointer + 1024) % 1024][bit_index];
+    if (value == kept.history[address]) return 1'b0;
+    changed.history[address] = value;
+    kept.encode(second);
+    changed.encode(second);
+    if (kept.result.size() != changed.result.size()) return 1'b1;
+    foreach (kept.result[position]) begin
+      if (kept.result[position] != changed.result[position]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   // Every lane runs A, three packets of 1500 bytes, with A2 hinted inside A's
   // first packet and sent after A's last. A2 is the last run on its lane, so
   // its counts must appear without a later rebind.
@@ -1577,6 +1602,54 @@ module langholm_cmp_tb;
     drain();
     note("byte counters of every channel, with no run after the last on each lane");
     check_counters(0, 255);
+
+    // A packet that ends one byte into a history word leaves bytes 1 to 3 of
+    // the word as they were appended 1024 bytes earlier, and an extension of
+    // the next packet reads byte 3 there when a node of the same place 1024
+    // bytes back leads to it. Each channel sends 1024 bytes of one value with a
+    // random triple at every 64th byte from byte 1, then repeats them in
+    // packets that each start at a triple whose third byte has one bit changed.
+    // The bench's encoder confirms that the old bit decides the output. Three
+    // channels in turn on every lane take each slot of its partition.
+    note("history bytes after a packet's last byte keep their values until the next packet appends them");
+    begin
+      int cases;
+      int tried;
+      cases = 0;
+      tried = 0;
+      for (int round = 0; round < 3; round++) begin
+        for (int stream = 0; stream < 8; stream++) begin
+          int channel;
+          byte unsigned period [$];
+          byte unsigned first [$];
+          channel = 176 + 8 * round + stream;
+          if (round > 0) u_ingress.push_hint(channel, channel - 8, stream);
+          for (int index = 0; index < 1024; index++) period.push_back(8'h61);
+          for (int mark = 1; mark < 1024; mark += 64) begin
+            for (int offset = 0; offset < 3; offset++) period[mark + offset] = 8'h80 | 8'(next_random());
+          end
+          void'(send_packet(channel, period, stream));
+          first = period[0:0];
+          for (int mark = 1; mark < 1024; mark += 64) begin
+            byte unsigned second [$];
+            int bit_index;
+            bit_index = (mark / 64 + round + stream) % 8;
+            for (int index = mark; index < mark + 64 && index < 1024; index++) second.push_back(period[index]);
+            second[2][bit_index] = !second[2][bit_index];
+            tried = tried + 1;
+            if (old_bit_decides(channel, first, second, mark + 2, bit_index)) cases = cases + 1;
+            void'(send_packet(channel, first, stream));
+            first = second;
+          end
+          void'(send_packet(channel, first, stream));
+        end
+      end
+      foreach (start_round[stream]) start_round[stream] = 0;
+      u_ingress.interleave(start_round);
+      drain();
+      note($sformatf("the old bit decides the output in %0d of %0d cases", cases, tried));
+      if (2 * cases < tried) error($sformatf("the old bit decides the output in only %0d of %0d cases", cases, tried));
+    end
   endtask
 
   // Runs of three channels take turns on every lane, each announced inside
