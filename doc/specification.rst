@@ -547,8 +547,10 @@ there adds wires through the exits. Three rows stacked in the south would
 send about 600 nets of two slots through those exits, which hold about 260
 wires at the first global route.
 
-The interface pins are on the east edge on Metal3, between 33% and 87% of
-the partition's height, beside the lane logic. Each slot's output
+The interface pins are on the east edge, between 33% and 87% of the
+partition's height, beside the lane logic. They are on Metal3, except
+``core_clk``, which is on Metal5 on a free track clear of the straps, so that
+the clock tree's trunk runs on Metal4 and Metal5 from the pin. Each slot's output
 registers, clock gates and SRAM tie cells are kept beside its SRAM pins, in
 the gap between the south rows for slot 0 and in a 40 um band on the pin
 side of the row for slots 1 and 2. The partition routes signals on Metal1 to

@@ -44,6 +44,9 @@ export CTS_ARGS = -max_skew 0.15
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/placing.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+# Clock buffers on a trunk move out from under the Metal4 straps, so that their pins reach Metal4 with
+# no jog beyond the pin-access allowance.
+export TRUNK_BUFFERS_OFF_STRAPS = 1
 # Late data read 5% slower than the tables. The layout tool's default for designs with clock gates,
 # 15%, read the routed partition 1.7 ns worse than sign-off did (run s1) and spent area on it;
 # repairs that read the tables alone left the partition's SRAM loops 0.3 ns short (run p8).

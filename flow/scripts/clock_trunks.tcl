@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 set queue [list [[$block findBTerm core_clk] getNet]]
 set seen {}
 set trunks 0
+set ::clock_trunk_nets {}
 while {[llength $queue]} {
   set net [lindex $queue 0]
   set queue [lrange $queue 1 end]
@@ -48,6 +49,7 @@ while {[llength $queue]} {
   }
   if {$tree_only && $loads} {
     route_on_layers [$net getName] Metal4-Metal5
+    lappend ::clock_trunk_nets [$net getName]
     incr trunks
   }
 }

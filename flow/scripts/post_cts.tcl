@@ -53,6 +53,9 @@ buffer_held_ports
 if {[info exists ::env(DELAYED_INPUTS)]} {
   source $::env(FLOW_SCRIPTS)/port_delays.tcl
 }
+if {[info exists ::env(TRUNK_BUFFERS_OFF_STRAPS)]} {
+  source $::env(FLOW_SCRIPTS)/trunk_buffers.tcl
+}
 source $::env(FLOW_SCRIPTS)/placing.tcl
 detailed_placement
 check_placement -verbose
