@@ -31,50 +31,19 @@
     "sync": false
   },
   "bench": {
-    "top": "langholm_cmp_tb",
+    "top": "lzjh_partition_tb",
     "files": [
-      "rtl/lzjh_pkg.sv",
-      "rtl/clock_mux.sv",
-      "rtl/clock_divider.sv",
-      "rtl/cmp_channel_lookup.sv",
-      "rtl/cmp_counter_bank.sv",
-      "rtl/cmp_byte_counters.sv",
-      "rtl/cmp_ingress_port.sv",
-      "rtl/cmp_ingress.sv",
-      "rtl/cmp_egress.sv",
-      "rtl/cmp_scheduler.sv",
-      "rtl/cmp_context_mover.sv",
-      "rtl/cmp_registers.sv",
-      "rtl/langholm_cmp.sv",
       "tb/lzjh_encoder.sv",
-      "tb/scoreboard.sv",
-      "tb/stream_driver.sv",
-      "tb/stream_monitor.sv",
-      "tb/axi_memory.sv",
-      "tb/axil_driver.sv",
-      "tb/ingress_stall.sv",
-      "tb/egress_queues.sv",
-      "tb/langholm_cmp_tb.sv"
+      "tb/lzjh_partition_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
+    "data": [],
     "seconds": 40,
-    "instance": "dut.u_partition0",
     "plusargs": [
-      "+test=workload",
-      "+test=incompressible",
-      "+test=directed",
-      "+test=tagwrap",
-      "+test=flow +ingress_stall +egress_queues",
-      "+test=errors",
-      "+test=registers",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset_bursts +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=handover",
-      "+test=long_runs",
-      "+test=switching +memory=one_port"
+      "+test=resets",
+      "+test=links",
+      "+test=traffic",
+      "+test=traffic +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -77,3 +77,8 @@ reason = "the divided clock is a clock, simulated as written"
 [[mutants.keep]]
 module = "clock_mux"
 reason = "the clock mux is a clock path, simulated as written"
+
+# Each partition counts at its power under the top's workload (24.48 mW, run p10), not at that of
+# its own bench's traffic run (17.34 mW), which stalls the lanes and holds back credit on purpose.
+[power]
+macro_mw.lzjh_partition = 24.48

@@ -30,13 +30,6 @@ output_ns = [0.0, 3.333]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# the partition alone, driven at its links: reset timing, credits and held outputs, a shadow
-# slot's load and unload bit for bit, and a cleared shadow that unloads as zeros
-[[extra_bench]]
-top = "lzjh_partition_tb"
-files = ["tb/lzjh_encoder.sv", "tb/lzjh_partition_tb.sv"]
-plusargs = ["+test=resets", "+test=links"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -59,3 +52,7 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in shift mode the reset synchronizer passes the raw reset port, so a shift never resets a chain"
+
+# the sustained traffic run gives the partition's activity
+[power]
+workload = "test=traffic"
