@@ -61,10 +61,12 @@ signoff-early: $(PLACED_DEF_lzjh_partition) $(PLACED_DEF_langholm_cmp)
 	signoff run signoff/lzjh_partition.toml --early $(PLACED_DEF_lzjh_partition)
 	signoff run signoff/langholm_cmp.toml --early $(PLACED_DEF_langholm_cmp)
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, after a change that moves the figures
+SIGNOFF_FLAGS ?=
 signoff: final abstract views views-check
 	status=0; \
-	  signoff run signoff/lzjh_partition.toml || status=1; \
-	  signoff run signoff/langholm_cmp.toml || status=1; \
+	  signoff run signoff/lzjh_partition.toml $(SIGNOFF_FLAGS) || status=1; \
+	  signoff run signoff/langholm_cmp.toml $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) --no-print-directory -k check-layout-rules scan-test reset-test flat-timing flat-clock utilization || status=1; \
 	  exit $$status
 
