@@ -46,3 +46,11 @@ t20,063cc77,langholm_cmp,detailed route,0.200,0,0.085,,83,2007304,,t19 with the 
 t21,b4a04e7,langholm_cmp,detailed route,0.066,0,0.045,,83,2007304,,registers and clock buffers moved over 20 um put back; sign-off slack and clocks pass; crossings fail at u_axil_reset
 t22,d2795da,langholm_cmp,detailed route,,,,,,2007304,,uncommitted stitching: synchronizer pairs in every chain; changed the partition's chains; not used
 t23,cb54cb7,langholm_cmp,detailed route,0.291,0,0.052,,83,2007304,,second stage behind first only where the clock changes; sign-off +0.299/+0.018 ns; flat +0.193/+0.015 ns
+p11,bed49e6,lzjh_partition,detailed route,,,,,0,1352694,,uncommitted: core_clk pin on Metal5 and trunks routed first (later 4ebddaa without the second); top of the same build stopped (t24)
+t24,bed49e6,langholm_cmp,detailed route,,,,,399,2007304,,trunks routed first: 399 violations after six rounds and falling slowly; stopped
+a1,bed49e6,lzjh_partition,detailed route,0.288,0,0.071,,0,1352694,,trial: p11 with hold margin 0.05 ns; trunk pieces 1 (3.83 um); utilization 70.8%
+a1,bed49e6,langholm_cmp,detailed route,-0.030,-0.058,0.038,,83,2007304,,trial: trunks routed first; timing aim 5% and margin 0.1 ns; hold margin 0.05 ns; trunk pieces 22; utilization 69.9%
+p12,4ebddaa,lzjh_partition,detailed route,0.228,0,0.079,,0,1352694,,core_clk on Metal5; trunk buffers off the Metal4 straps; trunk pieces 0; utilization 71.7%
+t25,4ebddaa,langholm_cmp,detailed route,0.055,0,0.038,,83,2007304,,trial: trunk buffers off the straps at the top too; trunk pieces 18 (80.81 um)
+t26,4ebddaa,langholm_cmp,detailed route,0.040,0,0.026,,83,2007304,,on p12 (rebuilt as p13, same figures); trunk pieces 22 (90.06 um); flat setup +0.157 ns, flat hold -0.041 ns at in_data[8]; utilization 69.8%
+t27,4ebddaa,langholm_cmp,detailed route,0.048,0,0.074,,83,2007304,,delay cell ahead of each ingress port buffer (next commit); trunk pieces 27 (102.95 um); flat setup +0.171 ns, hold +0.076 ns; skew 0.589/0.251 ns; utilization 69.6%
