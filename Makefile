@@ -75,6 +75,15 @@ ci: lint model-test signoff-function place final check-slack signoff-early check
   check-layout-rules check-layout-rules-bad scan-test scan-test-bad reset-test reset-test-bad \
   flat-timing flat-clock utilization flat-checks-bad mutant-proofs views-check-bad views-gds-bad
 
+# committed static IR-drop maps of both levels, from the last whole sign-off run (typical corner,
+# 1.2 V)
+.PHONY: doc-ir-maps
+doc-ir-maps:
+	$(PYTHON) scripts/ir_map.py --supply 1.2 --die 1311.36 1031.52 --output doc/lzjh_partition_ir.png \
+	  --vdd $(BUILD)/signoff/lzjh_partition/ir/VDD.voltage.csv --vss $(BUILD)/signoff/lzjh_partition/ir/VSS.voltage.csv
+	$(PYTHON) scripts/ir_map.py --supply 1.2 --die 3144.96 3144.96 --output doc/langholm_cmp_ir.png \
+	  --vdd $(BUILD)/signoff/langholm_cmp/ir/VDD.voltage.csv --vss $(BUILD)/signoff/langholm_cmp/ir/VSS.voltage.csv
+
 # committed pictures of the routed levels, reduced from the flow's
 .PHONY: doc-pictures
 doc-pictures: pictures
