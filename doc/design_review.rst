@@ -138,6 +138,12 @@ C13    With the top's flops ahead of a partition's      The top's flops follow t
        chain, the partition's ``scan_in`` pins differ                                                   shift simulation
        from the synthesized netlist at every macro
        input that a proof compares.
+C14    A partition's clock entered on a Metal3 pin,     ``core_clk`` is on Metal5; trunk buffers with   layout rule check of the trunks (runs
+       and trunk buffers under Metal4 straps reached    pins under a Metal4 strap move sideways by      p12, p13)
+       Metal4 through jogs longer than pin access.      whole sites
+C15    The ingress pin registers are late leaves of     A delay cell stands ahead of each ingress       flat timing, hold (run t27)
+       the tree; input hold rested on the port budget   port's strong buffer
+       (flat hold -0.041 ns, run t26).
 =====  ===============================================  ==============================================  =======================================
 
 Second review
@@ -153,10 +159,10 @@ S1     Lanes 0 and 1 of one partition run A and B; the  The specification alread
        shadow holds A2; B ends first and B2's first     over: A2 is dropped, B2 is loaded, and A2 is    waits with 90 beats of A behind it; A2
        beat waits ahead of A's remaining beats, so A    loaded again later.                             is read twice
        never ends and the port hangs.
-S2     The in-place swap makes the read burst wait for  W data never wait for R data: the shadow       bench run ``switching +memory=one_port``
+S2     The in-place swap makes the read burst wait for  W data never wait for R data: the shadow        bench run ``switching +memory=one_port``
        the write burst; a memory that serves one burst  reads ahead of its writes, and the read burst   (one burst at a time, in address order);
        at a time deadlocks with the context mover.      of words 16k to 16k+15 is sent only after the   assertion ``mover_write_order``
-                                                        last beat of the write burst of the same words.
+                                                        last beat of the write burst of those words.
 S3     Row G holds key K with tag G; the clear of row   A lookup of the row being cleared is a miss     lane unit bench: 32 stale-row cases at
        G at the reinitialization into generation G      until the clear is written (the pending-insert  generations 0, 1, 77, 128 and 255, with
        comes after the first lookup, which then hits.   bypass); an insert replaces the clear.          lookups 0 to 5 bytes after the wrap

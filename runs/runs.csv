@@ -53,4 +53,4 @@ a1,bed49e6,langholm_cmp,detailed route,-0.030,-0.058,0.038,,83,2007304,,trial: t
 p12,4ebddaa,lzjh_partition,detailed route,0.228,0,0.079,,0,1352694,,core_clk on Metal5; trunk buffers off the Metal4 straps; trunk pieces 0; utilization 71.7%
 t25,4ebddaa,langholm_cmp,detailed route,0.055,0,0.038,,83,2007304,,trial: trunk buffers off the straps at the top too; trunk pieces 18 (80.81 um)
 t26,4ebddaa,langholm_cmp,detailed route,0.040,0,0.026,,83,2007304,,on p12 (rebuilt as p13, same figures); trunk pieces 22 (90.06 um); flat setup +0.157 ns, flat hold -0.041 ns at in_data[8]; utilization 69.8%
-t27,4ebddaa,langholm_cmp,detailed route,0.048,0,0.074,,83,2007304,,delay cell ahead of each ingress port buffer (next commit); trunk pieces 27 (102.95 um); flat setup +0.171 ns, hold +0.076 ns; skew 0.589/0.251 ns; utilization 69.6%
+t27,848dd54,langholm_cmp,detailed route,0.048,0,0.074,,83,2007304,,delay cell ahead of each ingress port buffer; trunk pieces 27 (102.95 um); flat setup +0.171 ns, hold +0.076 ns; skew 0.589/0.251 ns; utilization 69.6%
