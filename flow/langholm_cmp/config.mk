@@ -46,6 +46,9 @@ export CTS_ARGS = -max_skew 0.3
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/placing.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export KEEP_REGISTER_PLACES = 1
+# Sinks that the tree builder hangs far from their leaf buffer get a leaf buffer of their own (run
+# t27: two egress registers 136 um away, 218 ps of clock slew at the typical corner).
+export FAR_CLOCK_SINKS = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 # Late data read 15% slower than the tables, the layout tool's default for designs with clock gates,
 # and 0.2 ns kept in hand after the tree: at 5% and 0.05 ns the routed top missed setup by 0.563 ns

@@ -6,6 +6,9 @@
 set ::clock_tree_built 1
 source $::env(ROOT)/constraints/$::env(DESIGN_NAME)/func.sdc
 set_propagated_clock [all_clocks]
+if {[info exists ::env(FAR_CLOCK_SINKS)]} {
+  source $::env(FLOW_SCRIPTS)/far_clock_sinks.tcl
+}
 
 # Later steps and repairs read timing as sign-off does; the setting is kept in the database.
 source $::env(LAYOUT_HOOKS)
