@@ -72,6 +72,11 @@ track (0.96), in port order with ``core_clk`` at the middle. Metal2 carries
 no supply strap, so each of their wires leaves straight north. The positions
 above are pin centres for the egress pins and pin extents for the others.
 
+Each ``in_*`` pin drives a delay cell and a strong buffer beside it, and the
+buffer drives the pin's register across the channel. The pin registers are
+among the last leaves of the top's clock tree, so the delay cell keeps the
+inputs' hold time at the fast corner; their setup has about 5 ns to spare.
+
 Cipher-side pin order
 ~~~~~~~~~~~~~~~~~~~~~
 
