@@ -55,3 +55,4 @@ t25,4ebddaa,langholm_cmp,detailed route,0.055,0,0.038,,83,2007304,,trial: trunk 
 t26,4ebddaa,langholm_cmp,detailed route,0.040,0,0.026,,83,2007304,,on p12 (rebuilt as p13, same figures); trunk pieces 22 (90.06 um); flat setup +0.157 ns, flat hold -0.041 ns at in_data[8]; utilization 69.8%
 t27,848dd54,langholm_cmp,detailed route,0.048,0,0.074,,83,2007304,,delay cell ahead of each ingress port buffer; trunk pieces 27 (102.95 um); flat setup +0.171 ns, hold +0.076 ns; skew 0.589/0.251 ns; utilization 69.6%
 t28,c832432,langholm_cmp,detailed route,0.163,0,0.070,,83,2007304,,a leaf buffer beside sinks over 100 um from theirs (15 buffers); sign-off slack, clocks and electrical pass (+0.108/+0.024 ns)
+t29,c832432,langholm_cmp,detailed route,-0.062,-0.125,0.028,,83,2007304,,trial: far-sink buffers beside their leaf buffer on its input net; flat skew 1.006 ns; not kept
