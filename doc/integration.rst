@@ -12,8 +12,9 @@ floorplan and its derivation in the specification (Langholm-CMP
 specification, section Floorplan).
 
 Unless a run is named, a figure below is a design figure of the floorplan
-and pin scripts, which the routed databases of runs p9 (partition) and t23
-(top) keep.
+and pin scripts, which the routed databases of the release runs p15
+(partition) and t28 (top) keep. The partition's ``core_clk`` pin is on
+Metal5, clear of the straps, since run p12.
 
 Outline
 -------
@@ -177,9 +178,10 @@ their drops add: 1.5% to the partition and 1.5% to the top.
 ============================  ===========  ======================================
 level                         limit        measured
 ============================  ===========  ======================================
-``lzjh_partition`` (run p9)   1.5%         0.15% (1.8 mV)
-``langholm_cmp`` (run t23)    1.5%         0.31% on VDD (3.7 mV) and 0.31% on VSS
-                                           (3.8 mV), each partition at 24.48 mW
+``lzjh_partition`` (run p15)  1.5%         0.16% (1.87 mV)
+``langholm_cmp`` (run t28)    1.5%         0.33% on VDD (3.90 mV) and 0.25% on
+                                           VSS (3.05 mV), each partition at
+                                           24.48 mW
 ============================  ===========  ======================================
 
 The top's figure is read with each partition as a block whose current enters
@@ -254,11 +256,11 @@ shift         1               1             ``core_clk`` at 40 ns (25 MHz) every
 
 The top has eight chains, from ``scan_in[7:0]`` to ``scan_out[7:0]``, and
 each partition four, whose ports the top connects. In the gate-level shift
-simulation of run p9 each of the partition's chains held 735 to 738
+simulation of runs p9 and p15 each of the partition's chains held 735 to 738
 flops, all 2949 of its scan flops. Each of the top's chains runs from its
 ``scan_in`` port through two chains of one partition and then through 1121
-to 1125 of the top's flops to ``scan_out``, 2594 to 2601 flops in all (run
-t21). In shift mode each reset
+to 1125 of the top's flops to ``scan_out``, 2594 to 2601 flops in all (runs
+t21 and t28). In shift mode each reset
 synchronizer passes its raw reset port, so a shift never resets a chain, and
 ``test_mode`` holds every clock gate open. Where a chain passes from the
 divided clock's flops to ``core_clk``'s, a lockup latch is placed.
@@ -352,24 +354,30 @@ view that is within 10% as slow as the slow one.
 
 On run p9's partition both the hand-off views and the abstract that the
 top is built with, now written from each corner's parasitics, differ from
-the routed timing by at most 5.8 ps (typical corner). Written from nominal
+the routed timing by at most 5.8 ps (typical corner); on the release run
+p15 by at most 4.4 ps (typical corner, clock to output at
+``ctl_end_state[12]``). Written from nominal
 RC at every corner, as before run p9, the abstract differed from the routed
 partition with maximum RC by up to 199 ps in clock-to-output.
 
 Power
 -----
 
-Power is taken from sign-off's power check, on the sustained workload of the
-top-level bench (478 us of simulated traffic) with the final netlist and its
-parasitics at the signed-off period.
+Power is taken from sign-off's power check with the final netlist and its
+parasitics at the signed-off period. The top's figure comes from the
+sustained workload of the top-level bench (478 us of simulated traffic).
+The partition's own sign-off takes its activity from its own bench's
+traffic run, which stalls the lanes and holds back credit on purpose, so
+the top counts each partition at its figure under the top's workload
+(run p10) instead.
 
-============================  ========  ============
-level                         run       power
-============================  ========  ============
-``lzjh_partition`` (one)      p9        24.5 mW
-``langholm_cmp``              t23       177.4 mW
-============================  ========  ============
+============================================  ========  ============
+level                                         run       power
+============================================  ========  ============
+``lzjh_partition`` (one), top's workload      p10       24.5 mW
+``lzjh_partition`` (one), own traffic run     p15       17.3 mW
+``langholm_cmp``, with four partitions        t28       176.9 mW
+============================================  ========  ============
 
-The top's figure of run t23 covers the whole L with its four partitions at
-24.48 mW each. The split by clock, SRAMs and logic was not read for runs
-p9 and t23.
+Of the top's 176.9 mW, 98.0 mW are the four partitions and the SRAMs
+(macros), 21.3 mW the top's clock network and 51.0 mW its registers.

@@ -56,3 +56,7 @@ t26,4ebddaa,langholm_cmp,detailed route,0.040,0,0.026,,83,2007304,,on p12 (rebui
 t27,848dd54,langholm_cmp,detailed route,0.048,0,0.074,,83,2007304,,delay cell ahead of each ingress port buffer; trunk pieces 27 (102.95 um); flat setup +0.171 ns, hold +0.076 ns; skew 0.589/0.251 ns; utilization 69.6%
 t28,c832432,langholm_cmp,detailed route,0.163,0,0.070,,83,2007304,,a leaf buffer beside sinks over 100 um from theirs (15 buffers); sign-off slack, clocks and electrical pass (+0.108/+0.024 ns)
 t29,c832432,langholm_cmp,detailed route,-0.062,-0.125,0.028,,83,2007304,,trial: far-sink buffers beside their leaf buffer on its input net; flat skew 1.006 ns; not kept
+p14,3b21a61,lzjh_partition,sign-off,0.217,0,0.023,,0,1352694,,first release run from a clean checkout: SIGNOFF PASS (28 checks); own bench primary; traffic run power 17.34 mW
+t27,3b21a61,langholm_cmp,sign-off,-0.001,-0.001,,,0,2007304,,first release run: SIGNOFF FAIL: setup -0.000876 ns at the descriptor SRAM's A_MEN; clock slew 217.71 ps at the typical corner on u_egress.beat_data[217] and [218]
+p15,091adb3,lzjh_partition,sign-off,0.217,0,0.023,,0,1352694,,release run: SIGNOFF PASS (28 checks); trunks 0 pieces; utilization 71.7%
+t28,091adb3,langholm_cmp,sign-off,0.108,0,0.024,,0,2007304,,release run: SIGNOFF PASS (29 checks); flat skew 0.802 ns (open); trunk pieces 27 (96.01 um); utilization 71.5%; IR 0.33%; 176.9 mW

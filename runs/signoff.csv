@@ -6,32 +6,29 @@ langholm_cmp,bench_flush_latency_cycles,31
 langholm_cmp,bench_incompressible_bytes_per_kcycle,3181
 langholm_cmp,bench_incompressible_egress_bytes_per_kcycle,3549
 langholm_cmp,bench_ingress_bytes_per_kcycle,4070
-langholm_cmp,cell_area_um2,1.13768e+06
+langholm_cmp,cell_area_um2,1.15281e+06
 langholm_cmp,core_area_um2,9.89077e+06
 langholm_cmp,die_area_um2,9.89077e+06
 langholm_cmp,excepted_endpoints,10
 langholm_cmp,exceptions,6
-langholm_cmp,hold_slack_ns,0.018292
+langholm_cmp,hold_slack_ns,0.023966
 langholm_cmp,max_delays_ns,13.333
 langholm_cmp,period_ns,6.666
-langholm_cmp,power_mw,177.43
-langholm_cmp,setup_slack_ns,0.298729
+langholm_cmp,power_mw,176.866
+langholm_cmp,setup_slack_ns,0.108334
 langholm_cmp,synth_cells,45669
-langholm_cmp,timed_endpoints,42413
-langholm_cmp,wire_length_um,4.67661e+06
-lzjh_partition,bench_cycles,67696
-lzjh_partition,bench_egress_bytes_per_kcycle,2895
-lzjh_partition,bench_flush_latency_cycles,31
-lzjh_partition,bench_ingress_bytes_per_kcycle,4070
-lzjh_partition,cell_area_um2,520470
+langholm_cmp,timed_endpoints,42353
+langholm_cmp,wire_length_um,4.52806e+06
+lzjh_partition,bench_cycles,59122
+lzjh_partition,cell_area_um2,542397
 lzjh_partition,core_area_um2,1.34136e+06
 lzjh_partition,die_area_um2,1.35269e+06
 lzjh_partition,excepted_endpoints,0
 lzjh_partition,exceptions,4
-lzjh_partition,hold_slack_ns,0.075329
+lzjh_partition,hold_slack_ns,0.023066
 lzjh_partition,period_ns,6.667
-lzjh_partition,power_mw,24.4839
-lzjh_partition,setup_slack_ns,0.085692
+lzjh_partition,power_mw,17.3427
+lzjh_partition,setup_slack_ns,0.217023
 lzjh_partition,synth_cells,27290
 lzjh_partition,timed_endpoints,13910
-lzjh_partition,wire_length_um,2.30832e+06
+lzjh_partition,wire_length_um,2.32707e+06

@@ -18,16 +18,19 @@ protocol models in [doc/protocol_model.rst](doc/protocol_model.rst).
 
 ## Status
 
-Both levels have **SIGNOFF PASS**: the partition `lzjh_partition` with 29
-checks (run p10, commit cb54cb7, on the routed layout of run p9) and the top
-`langholm_cmp` with 30 checks (run t23, commit cb54cb7). The design is
-**not released**: the project's own checks still find clock trunk wiring off
-Metal4 and Metal5 (partition 1 piece, top 17 pieces) and utilization over
-62% at both levels, the flow's own equivalence proof of the routed top ends
-inconclusive, and the router's last report at the top counts 83
-violations beside the cipher keep-out. Each stands in
-[signoff/pending](signoff/pending) with its figure and cause, and no release
-run was made.
+**Release 1.0** is commit 091adb3 (tag `v1.0`), built and signed off from a
+clean checkout by `make signoff`. Both levels have **SIGNOFF PASS**: the
+partition `lzjh_partition` with 28 checks (run p15) and the top
+`langholm_cmp` with 29 checks (run t28). The design is **not signed off**,
+because the project's own checks still fail on three items: clock trunk
+wiring off Metal4 and Metal5 at the top (27 pieces; the partition has
+none), flat clock skew at the slow corner (0.802 ns against 0.7 ns) and
+utilization over 62% at both levels. The flow's own equivalence proof of
+the routed top ends undecided, and the router's last report at the top
+counts 83 violations beside the cipher keep-out. Each stands in
+[signoff/pending](signoff/pending) with its figure, cause and the attempts
+made, and `signoff run --release` was not run. The release record is
+[runs/2026-12-24-release.rst](runs/2026-12-24-release.rst).
 
 **RTL freeze** was declared at commit 1101240. Changes since, each with
 its report or failing test as the reason: the ingress port registered at
@@ -40,33 +43,32 @@ proved equal to the previous unit by `make egress-choice-proof`). The die is
 the square of S = 3144.96 um; the partition outline is p x q = 1311.36 x
 1031.52 um, with 25.2 um channels in the west column.
 
-Figures come from partition run p9 (commit e4e249f, whole sign-off at
-c26f27d, repeated as run p10 at commit cb54cb7 on the same routed DEF)
-and top run t23 (commit cb54cb7), recorded in [runs/](runs/). Timing is
-at the slow corner (setup) and the fast corner (hold) with 5% OCV and
-200 ps setup uncertainty, from extracted parasitics.
+Figures come from the release run of commit 091adb3 (partition run p15,
+top run t28), recorded in [runs/](runs/), unless a row names another run.
+Timing is at the slow corner (setup) and the fast corner (hold) with 5% OCV
+and 200 ps setup uncertainty, from extracted parasitics.
 
 | target | limit | measured | status |
 |---|---|---|---|
-| setup, core_clk 150 MHz, slow corner | 0 ns slack | partition +0.086 ns (p9, sign-off); top +0.299 ns (t23, sign-off), +0.291 ns (t23, flow's report); flat +0.193 ns (t23) | met |
-| hold, fast corner | 0 ns slack | partition +0.075 ns (p9, sign-off); top +0.041 ns functional and +0.018 ns in shift mode, both at in_data[20] (t23, sign-off); flat +0.015 ns (t23) | met |
-| flat clock skew / insertion delay, all levels | 0.7 ns / 5.1 ns | 0.509 ns / 3.39 ns slow, 0.233 ns / 1.51 ns fast (t23) | met |
-| utilization, partitions and top | 62% | partition 70.1% (p9), top region 70.7% (t23), routed; 64.9% and 64.7% placed (p9, t17) | open |
+| setup, core_clk 150 MHz, slow corner | 0 ns slack | partition +0.217 ns, top +0.108 ns (sign-off); flat +0.289 ns | met |
+| hold, fast corner | 0 ns slack | partition +0.023 ns, top +0.024 ns (sign-off); flat +0.057 ns | met |
+| flat clock skew / insertion delay, all levels | 0.7 ns / 5.1 ns | 0.802 ns / 3.56 ns slow, 0.321 ns / 1.56 ns fast | skew open |
+| utilization, partitions and top | 62% | partition 71.7%, top region 71.5%, routed | open |
 | channels between partitions | at most 30 um | 25.2 um | met |
-| static IR drop | 1.5% each level | partition 0.15% (p9); top 0.31% on each rail with the partitions' 24.48 mW each (t23) | met |
-| DRC and LVS | clean | both levels clean (p10, t23) | met |
-| clock trunks on Metal4 and Metal5 only | no violation | partition 1 piece, 3.66 um at its clock pin (p9); top 17 pieces, 66.12 um (t23) | open |
-| one empty site beside the listed cells | no violation | partition 0, top 0 (t23) | met |
-| no block wire on a reserved track | no violation | partition 0 (p9); top 0 (t23) | met |
-| scan shift through every chain | all chains | partition 4 of 4, top 8 of 8 with the partitions' chains (t23) | met |
-| four-state reset, control outputs known | none unknown | both levels, RTL and netlist (t23) | met |
-| bench runs (Verilator) | all pass | 12 of 12 | met |
+| static IR drop | 1.5% each level | partition 0.16% (1.87 mV); top 0.33% (3.90 mV) with each partition at 24.48 mW ([maps](doc/langholm_cmp_ir.png)) | met |
+| DRC and LVS | clean | both levels clean | met |
+| clock trunks on Metal4 and Metal5 only | no violation | partition 0; top 27 pieces, 96.01 um | top open |
+| one empty site beside the listed cells | no violation | partition 0, top 0 | met |
+| no block wire on a reserved track | no violation | partition 0, top 0 | met |
+| scan shift through every chain | all chains | partition 4 of 4, top 8 of 8 with the partitions' chains | met |
+| four-state reset, control outputs known | none unknown | both levels, RTL and netlist | met |
+| bench runs (Verilator) | all pass | top bench 12 of 12, partition bench 4 of 4 | met |
 | throughput, workload run | at least 4000 bytes/kcycle | 4070 | met |
 | flush latency, idle lane | at most 36 cycles | 31 | met |
-| coverage, lines and branches | 90% a module | met (sign-off `coverage`, both levels) | met |
-| mutants caught, all / control | 85% / 70% | partition 86.7% / 95% (p9); top 86.7% / 95% (t21) | met |
-| equivalence to the RTL | proved | partition proved (p9); top: sign-off's `equiv` proves the routed netlist equal to the synthesized one (t23); sign-off's `rtl` matches it to the RTL, 784 of 28700 points by 20,000 random cycles rather than proof (t23); the flow's own proof of the routed top ends inconclusive | met by sign-off; the flow's proof open |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition PASS (29 checks, p10); top PASS (30 checks, t23) | met |
+| coverage, lines and branches | 90% a module | partition 100% / 98.6%, top 99.4% / 98.1% | met |
+| mutants caught, all / control | 85% / 70% | partition 86.7% / 95% with its own bench alone; top 90% / 95% | met |
+| equivalence to the RTL | proved | sign-off's `equiv` proves both routed netlists equal to the synthesized ones, and `rtl` matches the top to the RTL with 617 of 28700 points by 20,000 random cycles rather than proof; the flow's own proof passes at the partition and ends undecided at the top | met by sign-off; the flow's top proof open |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition PASS (28 checks, p15); top PASS (29 checks, t28) | met |
 
 The three layout rule checks, the scan and reset simulations, flat timing,
 skew and insertion delay and utilization are the project's own scripts
@@ -100,6 +102,7 @@ project's sign-off. `build/` may be a folder or a link to a cache folder.
 | `make area-breakdown` | cell area added after placement, by kind |
 | `make signoff` | both levels to GDS, the hand-off views, the whole sign-off of each, and the project's own checks (outside CI) |
 | `make doc-pictures` | the layout pictures in doc/ |
+| `make doc-ir-maps` | the IR-drop maps in doc/, from the last whole sign-off run |
 
 Open items stand in [signoff/pending](signoff/pending). Runs are recorded in
 [runs/](runs/).
