@@ -46,10 +46,18 @@ export CTS_ARGS = -max_skew 0.3
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/placing.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export KEEP_REGISTER_PLACES = 1
-# Sinks that the tree builder hangs far from their leaf buffer get a leaf buffer of their own (run
-# t27: two egress registers 136 um away, 218 ps of clock slew at the typical corner).
+# Sinks that the tree builder hangs far from their leaf buffer (run t27: two egress registers 136 um
+# away, 218 ps of clock slew at the typical corner) move to a nearer leaf buffer with room, or get a
+# leaf buffer of their own.
 export FAR_CLOCK_SINKS = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export FAR_CLOCK_REACH = 100
+export FAR_CLOCK_MOVE = 60
+# The tree builder times each partition's clock pin by its latest register, so that the partitions'
+# registers ran 0.34 ns early on average (run t28, slow corner): a chain of clock buffers ahead of
+# each pin brings their mean latency to the top registers' mean.
+export PARTITION_CLOCK_BUFFER = sg13g2_buf_8
+export PARTITION_CLOCK_CHAIN = 6
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
 # Late data read 15% slower than the tables, the layout tool's default for designs with clock gates,
 # and 0.2 ns kept in hand after the tree: at 5% and 0.05 ns the routed top missed setup by 0.563 ns
 # over 1488 endpoints (run t12), at 15% and 0.2 ns by 38.9 ns in all (run t13b).
