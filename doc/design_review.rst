@@ -144,6 +144,11 @@ C14    A partition's clock entered on a Metal3 pin,     ``core_clk`` is on Metal
 C15    The ingress pin registers are late leaves of     A delay cell stands ahead of each ingress       flat timing, hold (run t27)
        the tree; input hold rested on the port budget   port's strong buffer
        (flat hold -0.041 ns, run t26).
+C16    The tree builder balanced each partition's       A chain of clock buffers ahead of each          flat clock arrivals (run t31: skew
+       clock pin on the view's longest latency, its     partition pin brings its arrival plus the       0.403 ns slow, 0.168 ns fast); sign-off
+       latest register, so the partitions' registers    middle of the view's latency to the top         ``slack`` and ``clocks``
+       ran 0.34 ns early and flat skew was 0.802 ns     registers' mean; sinks far from their leaf
+       (run t28).                                       buffer move to a nearer one
 =====  ===============================================  ==============================================  =======================================
 
 Second review

@@ -333,6 +333,19 @@ latest clock-to-output reads 5% early. The views are written from
 constraints without the driving cells, so their arcs start from an ideal
 edge at the pins.
 
+The clock pin's maximum tree latency is that of the partition's latest
+register (2.31 ns at the slow corner), not of its registers' mean. A tree
+builder that balances the pin on it clocks the partition's registers early
+as a whole: by 0.34 ns on average at the slow corner in run t28, which made
+the flat skew 0.802 ns against 0.7. The top therefore brings each
+partition pin's arrival plus the middle of the minimum (1.89 ns) and
+maximum latency to the mean arrival at its own registers, with a chain of
+clock buffers ahead of the pin (four sg13g2_buf_8 each in run t31; flat skew
+0.403 ns slow and 0.168 ns fast). A top that uses these views should
+balance the pin in the same way, and judge the result by flat clock
+arrivals, since sign-off's clock checks at the top count only its own
+registers.
+
 The top's view, as written from run t7, gives ``s_axil_aclk`` no arc and
 relates the register port's pins to ``core_clk``; timed against the
 forwarded clock, they move by that clock's delay at the port, given above.

@@ -453,7 +453,11 @@ late arrival, so that the 5% derates cancel. Insertion delay is the largest
 arrival at a sink, counted from the core_clk port, which for axil_clk
 includes the path through the divider. Skew is the largest minus the
 smallest arrival over the sinks of one clock. Skew must stay within 0.7 ns
-and insertion delay within 5.1 ns at both corners.
+and insertion delay within 5.1 ns at both corners. The top's tree brings
+each partition's clock pin to the mean arrival at the top's registers, less
+the middle of the shortest and longest latency inside the partition, as its
+timing view gives them, so that the partitions' registers and the top's
+line up on average.
 
 Sizing
 ------

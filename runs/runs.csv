@@ -52,11 +52,15 @@ a1,bed49e6,lzjh_partition,detailed route,0.288,0,0.071,,0,1352694,,trial: p11 wi
 a1,bed49e6,langholm_cmp,detailed route,-0.030,-0.058,0.038,,83,2007304,,trial: trunks routed first; timing aim 5% and margin 0.1 ns; hold margin 0.05 ns; trunk pieces 22; utilization 69.9%
 p12,4ebddaa,lzjh_partition,detailed route,0.228,0,0.079,,0,1352694,,core_clk on Metal5; trunk buffers off the Metal4 straps; trunk pieces 0; utilization 71.7%
 t25,4ebddaa,langholm_cmp,detailed route,0.055,0,0.038,,83,2007304,,trial: trunk buffers off the straps at the top too; trunk pieces 18 (80.81 um)
-t26,4ebddaa,langholm_cmp,detailed route,0.040,0,0.026,,83,2007304,,on p12 (rebuilt as p13, same figures); trunk pieces 22 (90.06 um); flat setup +0.157 ns, flat hold -0.041 ns at in_data[8]; utilization 69.8%
-t27,848dd54,langholm_cmp,detailed route,0.048,0,0.074,,83,2007304,,delay cell ahead of each ingress port buffer; trunk pieces 27 (102.95 um); flat setup +0.171 ns, hold +0.076 ns; skew 0.589/0.251 ns; utilization 69.6%
-t28,c832432,langholm_cmp,detailed route,0.163,0,0.070,,83,2007304,,a leaf buffer beside sinks over 100 um from theirs (15 buffers); sign-off slack, clocks and electrical pass (+0.108/+0.024 ns)
+t26,4ebddaa,langholm_cmp,detailed route,0.040,0,0.026,,83,2007304,,"on p12 (rebuilt as p13, same figures); trunk pieces 22 (90.06 um); flat setup +0.157 ns, flat hold -0.041 ns at in_data[8]; utilization 69.8%"
+t27,848dd54,langholm_cmp,detailed route,0.048,0,0.074,,83,2007304,,"delay cell ahead of each ingress port buffer; trunk pieces 27 (102.95 um); flat setup +0.171 ns, hold +0.076 ns; skew 0.589/0.251 ns; utilization 69.6%"
+t28,c832432,langholm_cmp,detailed route,0.163,0,0.070,,83,2007304,,"a leaf buffer beside sinks over 100 um from theirs (15 buffers); sign-off slack, clocks and electrical pass (+0.108/+0.024 ns)"
 t29,c832432,langholm_cmp,detailed route,-0.062,-0.125,0.028,,83,2007304,,trial: far-sink buffers beside their leaf buffer on its input net; flat skew 1.006 ns; not kept
 p14,3b21a61,lzjh_partition,sign-off,0.217,0,0.023,,0,1352694,,first release run from a clean checkout: SIGNOFF PASS (28 checks); own bench primary; traffic run power 17.34 mW
 t27,3b21a61,langholm_cmp,sign-off,-0.001,-0.001,,,0,2007304,,first release run: SIGNOFF FAIL: setup -0.000876 ns at the descriptor SRAM's A_MEN; clock slew 217.71 ps at the typical corner on u_egress.beat_data[217] and [218]
 p15,091adb3,lzjh_partition,sign-off,0.217,0,0.023,,0,1352694,,release run: SIGNOFF PASS (28 checks); trunks 0 pieces; utilization 71.7%
 t28,091adb3,langholm_cmp,sign-off,0.108,0,0.024,,0,2007304,,release run: SIGNOFF PASS (29 checks); flat skew 0.802 ns (open); trunk pieces 27 (96.01 um); utilization 71.5%; IR 0.33%; 176.9 mW
+t30,e702117,langholm_cmp,detailed route,0.092,0,0.061,,83,2007304,,trial: partition clock entry balanced (four buffers a pin) with far sinks buffered as before; flat skew 0.416/0.192 ns; sign-off hold +0.0013 ns; not kept alone
+t31,e702117,langholm_cmp,detailed route,0.164,0,0.067,,95,2007304,,"partition clock entry balanced and far sinks moved to a nearer leaf (19 moved, 8 buffered); flat skew 0.403/0.168 ns; sign-off --only setup +0.112 hold +0.046 ns; trunk pieces 17 (59.83 um); utilization 70.5%; 95 in the main route's report, 83 after the repair rounds"
+p16,e702117,lzjh_partition,sign-off,0.217,0,0.023,,0,1352694,,release 1.1 run from a clean checkout: SIGNOFF PASS (28 checks); layout equal to p15
+t31,e702117,langholm_cmp,sign-off,0.112,0,0.046,,0,2007304,,release 1.1 run: SIGNOFF PASS (29 checks); flat skew 0.403/0.168 ns; trunk pieces 17 (59.83 um); utilization 70.5%; IR 0.34%; 177.0 mW

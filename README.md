@@ -18,19 +18,22 @@ protocol models in [doc/protocol_model.rst](doc/protocol_model.rst).
 
 ## Status
 
-**Release 1.0** is commit 091adb3 (tag `v1.0`), built and signed off from a
+**Release 1.1** is commit e702117 (tag `v1.1`), built and signed off from a
 clean checkout by `make signoff`. Both levels have **SIGNOFF PASS**: the
-partition `lzjh_partition` with 28 checks (run p15) and the top
-`langholm_cmp` with 29 checks (run t28). The design is **not signed off**,
-because the project's own checks still fail on three items: clock trunk
-wiring off Metal4 and Metal5 at the top (27 pieces; the partition has
-none), flat clock skew at the slow corner (0.802 ns against 0.7 ns) and
-utilization over 62% at both levels. The flow's own equivalence proof of
-the routed top ends undecided, and the router's last report at the top
-counts 83 violations beside the cipher keep-out. Each stands in
+partition `lzjh_partition` with 28 checks (run p16) and the top
+`langholm_cmp` with 29 checks (run t31). It differs from release 1.0
+(commit 091adb3, tag `v1.0`) only in the top's clock tree, whose partition
+entry is now balanced on the partitions' mean latency; flat clock skew went
+from 0.802 ns to 0.403 ns at the slow corner and now passes. The design is
+**not signed off**, because two of the project's own checks still fail:
+clock trunk wiring off Metal4 and Metal5 at the top (17 pieces; the
+partition has none) and utilization over 62% at both levels. The flow's own
+equivalence proof of the routed top ends undecided, and the router's report
+at the top counts violations beside the cipher keep-out that sign-off's
+routing check does not see in the GDS. Each stands in
 [signoff/pending](signoff/pending) with its figure, cause and the attempts
 made, and `signoff run --release` was not run. The release record is
-[runs/2026-12-24-release.rst](runs/2026-12-24-release.rst).
+[runs/2026-12-24-release-1.1.rst](runs/2026-12-24-release-1.1.rst).
 
 **RTL freeze** was declared at commit 1101240. Changes since, each with
 its report or failing test as the reason: the ingress port registered at
@@ -43,21 +46,21 @@ proved equal to the previous unit by `make egress-choice-proof`). The die is
 the square of S = 3144.96 um; the partition outline is p x q = 1311.36 x
 1031.52 um, with 25.2 um channels in the west column.
 
-Figures come from the release run of commit 091adb3 (partition run p15,
-top run t28), recorded in [runs/](runs/), unless a row names another run.
+Figures come from the release run of commit e702117 (partition run p16,
+top run t31), recorded in [runs/](runs/), unless a row names another run.
 Timing is at the slow corner (setup) and the fast corner (hold) with 5% OCV
 and 200 ps setup uncertainty, from extracted parasitics.
 
 | target | limit | measured | status |
 |---|---|---|---|
-| setup, core_clk 150 MHz, slow corner | 0 ns slack | partition +0.217 ns, top +0.108 ns (sign-off); flat +0.289 ns | met |
-| hold, fast corner | 0 ns slack | partition +0.023 ns, top +0.024 ns (sign-off); flat +0.057 ns | met |
-| flat clock skew / insertion delay, all levels | 0.7 ns / 5.1 ns | 0.802 ns / 3.56 ns slow, 0.321 ns / 1.56 ns fast | skew open |
-| utilization, partitions and top | 62% | partition 71.7%, top region 71.5%, routed | open |
+| setup, core_clk 150 MHz, slow corner | 0 ns slack | partition +0.217 ns, top +0.112 ns (sign-off); flat +0.265 ns | met |
+| hold, fast corner | 0 ns slack | partition +0.023 ns, top +0.046 ns (sign-off); flat +0.068 ns | met |
+| flat clock skew / insertion delay, all levels | 0.7 ns / 5.1 ns | 0.403 ns / 3.52 ns slow, 0.168 ns / 1.54 ns fast | met |
+| utilization, partitions and top | 62% | partition 71.7%, top region 70.5%, routed | open |
 | channels between partitions | at most 30 um | 25.2 um | met |
-| static IR drop | 1.5% each level | partition 0.16% (1.87 mV); top 0.33% (3.90 mV) with each partition at 24.48 mW ([maps](doc/langholm_cmp_ir.png)) | met |
+| static IR drop | 1.5% each level | partition 0.16% (1.87 mV); top 0.34% (4.08 mV) with each partition at 24.48 mW ([maps](doc/langholm_cmp_ir.png)) | met |
 | DRC and LVS | clean | both levels clean | met |
-| clock trunks on Metal4 and Metal5 only | no violation | partition 0; top 27 pieces, 96.01 um | top open |
+| clock trunks on Metal4 and Metal5 only | no violation | partition 0; top 17 pieces, 59.83 um | top open |
 | one empty site beside the listed cells | no violation | partition 0, top 0 | met |
 | no block wire on a reserved track | no violation | partition 0, top 0 | met |
 | scan shift through every chain | all chains | partition 4 of 4, top 8 of 8 with the partitions' chains | met |
@@ -67,8 +70,8 @@ and 200 ps setup uncertainty, from extracted parasitics.
 | flush latency, idle lane | at most 36 cycles | 31 | met |
 | coverage, lines and branches | 90% a module | partition 100% / 98.6%, top 99.4% / 98.1% | met |
 | mutants caught, all / control | 85% / 70% | partition 86.7% / 95% with its own bench alone; top 90% / 95% | met |
-| equivalence to the RTL | proved | sign-off's `equiv` proves both routed netlists equal to the synthesized ones, and `rtl` matches the top to the RTL with 617 of 28700 points by 20,000 random cycles rather than proof; the flow's own proof passes at the partition and ends undecided at the top | met by sign-off; the flow's top proof open |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition PASS (28 checks, p15); top PASS (29 checks, t28) | met |
+| equivalence to the RTL | proved | sign-off's `equiv` proves both routed netlists equal to the synthesized ones, and `rtl` matches the top to the RTL with 645 of 28700 points by 20,000 random cycles rather than proof; the flow's own proof passes at the partition and ends undecided at the top | met by sign-off; the flow's top proof open |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition PASS (28 checks, p16); top PASS (29 checks, t31) | met |
 
 The three layout rule checks, the scan and reset simulations, flat timing,
 skew and insertion delay and utilization are the project's own scripts
