@@ -1,13 +1,18 @@
 # Writes the eqcheck job of one level to standard output.
 #
 # The reference and its box ports lie in in/ref.v and in/ref.v.boxes, the netlist in in/net.v and
-# the synthesis stages in in/stages, one folder below the folder where eqcheck runs.
-# Usage: tclsh eqcheck_job.tcl TOP CLOCKS RESETS CONSTANTS UNDEFINED WALL_SECONDS THREADS LIBERTY...
-# with CLOCKS a list of ports, RESETS and CONSTANTS lists of port and value pairs, and UNDEFINED
+# the synthesis stages, where the reference is the RTL's, in in/stages, one folder below the folder
+# where eqcheck runs.
+# Usage: tclsh eqcheck_job.tcl TOP CLOCKS RESETS CONSTANTS UNDEFINED HINTS WALL_SECONDS THREADS LIBERTY...
+# with CLOCKS a list of ports, RESETS and CONSTANTS lists of port and value pairs, UNDEFINED
 # either each (the netlist agrees for every value of an x of the reference) or any (it may take
-# any value there).
-lassign $argv top clocks resets constants undefined wall threads
-set libraries [lrange $argv 7 end]
+# any value there), and HINTS either stages (the synthesis stages lead the search) or none (the
+# reference is itself a netlist).
+lassign $argv top clocks resets constants undefined hints wall threads
+set libraries [lrange $argv 8 end]
+if {$hints ni {stages none}} {
+  error "HINTS is stages or none, not $hints"
+}
 set golden_x [dict get {each free any dont_care} $undefined]
 
 proc quoted {items} {
@@ -37,7 +42,9 @@ if {[llength $resets]} {
 if {[llength $constants]} {
   puts "constants: [map $constants]"
 }
-puts {hints: ['in/stages']}
+if {$hints eq "stages"} {
+  puts {hints: ['in/stages']}
+}
 puts "threads: $threads"
 puts "budget_wall_s: $wall"
 puts "report_json: report.json"
