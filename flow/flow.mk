@@ -143,13 +143,13 @@ $(FLOW_BUILD)/%/final.odb $(FLOW_BUILD)/%/final.def $(FLOW_BUILD)/%/final.v $(FL
 	for view in odb def v spef gds; do cp $(call FLOW_RESULTS,$*)/6_final.$$view $(FLOW_BUILD)/$*/final.$$view; done
 
 # routed timing, setup at the slow corner and hold at the fast one, each in a session of its own,
-# and the detailed router's last violation count
+# and the router's violation count on the finished layout
 ROUTED_LIBS_slow = $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS) $(ABSTRACT_LIBS_$(1))
 ROUTED_LIBS_fast = $(STDCELL_LIB_fast) $(SRAM_FAST_LIBS) $(if $(ABSTRACT_LIBS_$(1)),$(ABSTRACT)/lzjh_partition_fast.lib)
 #
 # The parasitics are extracted again with the technology's via resistances and scaled to each
 # corner's capacitance, as sign-off reads them.
-$(FLOW_BUILD)/%/routed_timing.rpt: $(FLOW_BUILD)/%/final.def
+$(FLOW_BUILD)/%/routed_timing.rpt: $(FLOW_BUILD)/%/final.def flow/scripts/route_check.tcl
 	echo "level $*, routed, setup at the slow corner, hold at the fast corner, 5% derate" > $@.new
 	$(FLOW_ENV) STAGE_DB=$(abspath $(FLOW_BUILD))/$*/final.odb TECH_LEF=$(TECH_LEF) RCX_RULES=$(RCX_RULES) \
 	  SPEF=$(abspath $(FLOW_BUILD))/$*/routed_nominal.spef $(PNR_SCRIPT) flow/scripts/views_spef.tcl > $(FLOW_BUILD)/$*/routed_spef.log 2>&1
@@ -163,7 +163,9 @@ $(FLOW_BUILD)/%/routed_timing.rpt: $(FLOW_BUILD)/%/final.def
 	  STAGE_SDC=$(ROOT)/constraints/$*/func.sdc STAGE_SPEF=$(abspath $(FLOW_BUILD))/$*/routed_$$corner.spef REPORT=$(abspath $@).new \
 	  $(PNR_SCRIPT) flow/scripts/report_routed.tcl > $(FLOW_BUILD)/$*/routed_$$check.log 2>&1 || exit 1; \
 	done
-	echo "drc $$(grep -c 'violation type' $(FLOW_BUILD)/$*/reports/ihp-sg13g2/$*/base/5_route_drc.rpt || true)" >> $@.new
+	$(FLOW_ENV) STAGE_DB=$(abspath $(FLOW_BUILD))/$*/final.odb REPORT=$(abspath $(FLOW_BUILD))/$*/final_drc.rpt \
+	  $(PNR_SCRIPT) flow/scripts/route_check.tcl > $(FLOW_BUILD)/$*/final_drc.log 2>&1
+	echo "drc $$(grep -c 'violation type' $(FLOW_BUILD)/$*/final_drc.rpt || true)" >> $@.new
 	mv $@.new $@
 
 .PHONY: route final $(addprefix route-,$(LEVELS)) $(addprefix final-,$(LEVELS))
@@ -253,26 +255,78 @@ EQUIVALENCE_WALL := 900
 
 # An x of the RTL must agree for each value in the partition. At the top the ingress port buffer
 # reads past its seventh entry when the read pointer is 7, a value that the pointer never holds
-# because it wraps after 6. The RTL leaves that read open, so the top's proof takes any value of
-# an x. With each value it needs an invariant on the pointer, which the search did not find in
-# 2400 s.
+# because it wraps after 6. The RTL leaves that read open, so the top's proof of the RTL takes any
+# value of an x. With each value it needs an invariant on the pointer, which the search did not
+# find in 2400 s.
 EQUIVALENCE_UNDEFINED_lzjh_partition := each
 EQUIVALENCE_UNDEFINED_langholm_cmp := any
 
-$(EQUIVALENCE_BUILD)/%/pass: $(FLOW_BUILD)/%/final.odb
+# A level's proof runs in steps, each in a folder of its own under the level's folder, and the
+# level passes when every step is proved.
+#
+# The partition's routed netlist is proved against the RTL in one step. The top's direct proof
+# found no relation between the registers in 900 s on runs t26, t28 and t31, so the top is proved
+# in two: the RTL against the synthesized netlist, with the synthesis stages as hints, and the
+# synthesized netlist against the routed one. Each step claims that every behaviour of its netlist
+# from the reset is one of its reference's (mode replace), which carries through both steps.
+EQUIVALENCE_STEPS_lzjh_partition := routed
+EQUIVALENCE_STEPS_langholm_cmp := synthesized layout
+
+# $(call EQUIVALENCE_STEP,LEVEL,FOLDER,UNDEFINED,HINTS): writes the step's job and runs it; its
+# inputs are in FOLDER/in
+EQUIVALENCE_STEP = $(EQUIVALENCE_JOB) $(1) core_clk "$(EQUIVALENCE_RESETS_$(1))" "scan_en 0" $(3) $(4) $(EQUIVALENCE_WALL) $(TOOL_THREADS) \
+	  $(EQUIVALENCE_LIBS) > $(2)/job.yaml; \
+	status=0; (cd -P $(2) && /usr/bin/time -f "%e s" -o wall.txt $(EQUIVALENCE_PROOF) job.yaml > run.log 2>&1) || status=$$?; \
+	  echo "$$status" > $(2)/status; echo "equivalence.$(1), step $(notdir $(2)): exit $$status after $$(cat $(2)/wall.txt | tail -1)"; \
+	  [ $$status = 0 ] || tail -3 $(2)/run.log
+
+# the RTL's reference and the routed netlist without the scan paths that the RTL lacks
+EQUIVALENCE_REFERENCE_OF = $(call EQUIVALENCE_REFERENCE,$(1),$(EQUIVALENCE_LIBS),$(SYNTH_BLACKBOXES_$(1)),$(2)/findings.txt,$(2)/ref.v,$(SYNTH_RTL_$(1))) \
+	  > $(2)/reference.log 2>&1
+EQUIVALENCE_ROUTED_OF = STAGE_DB=$(abspath $(FLOW_BUILD))/$(1)/final.odb NETLIST=$(abspath $(2))/net.v \
+	  $(PNR_SCRIPT) flow/scripts/equivalence_netlist.tcl > $(2)/netlist.log 2>&1
+
+$(EQUIVALENCE_BUILD)/%/pass: $(FLOW_BUILD)/%/final.odb $(FLOW_BUILD)/%/synth.v
 	rm -rf $(dir $@)
-	mkdir -p $(dir $@)in
-	$(call EQUIVALENCE_REFERENCE,$*,$(EQUIVALENCE_LIBS),$(SYNTH_BLACKBOXES_$*),$(dir $@)in/findings.txt,$(dir $@)in/ref.v,$(SYNTH_RTL_$*)) \
-	  > $(dir $@)reference.log 2>&1
-	STAGE_DB=$(abspath $<) NETLIST=$(abspath $(dir $@))/in/net.v \
-	  $(PNR_SCRIPT) flow/scripts/equivalence_netlist.tcl > $(dir $@)netlist.log 2>&1
-	cp -r $(FLOW_BUILD)/$*/stages $(dir $@)in/stages
-	$(EQUIVALENCE_JOB) $* core_clk "$(EQUIVALENCE_RESETS_$*)" "scan_en 0" $(EQUIVALENCE_UNDEFINED_$*) $(EQUIVALENCE_WALL) $(TOOL_THREADS) $(EQUIVALENCE_LIBS) > $(dir $@)job.yaml
-	status=0; (cd -P $(dir $@) && /usr/bin/time -f "%e s" -o wall.txt $(EQUIVALENCE_PROOF) job.yaml > run.log 2>&1) || status=$$?; \
-	  if [ $$status = 0 ]; then echo "PASS equivalence.$*: proved"; touch $@; \
+	set -e; \
+	for step in $(EQUIVALENCE_STEPS_$*); do mkdir -p $(dir $@)$$step/in; done; \
+	if [ "$(EQUIVALENCE_STEPS_$*)" = routed ]; then \
+	  $(call EQUIVALENCE_REFERENCE_OF,$*,$(dir $@)routed/in); \
+	  $(call EQUIVALENCE_ROUTED_OF,$*,$(dir $@)routed/in); \
+	  cp -r $(FLOW_BUILD)/$*/stages $(dir $@)routed/in/stages; \
+	else \
+	  $(call EQUIVALENCE_REFERENCE_OF,$*,$(dir $@)synthesized/in); \
+	  cp -r $(FLOW_BUILD)/$*/stages $(dir $@)synthesized/in/stages; \
+	  $(PYTHON) flow/scripts/equivalence_ports.py $(FLOW_BUILD)/$*/synth.v $(dir $@)synthesized/in/net.v $* scan_out; \
+	  cp $(dir $@)synthesized/in/net.v $(dir $@)layout/in/ref.v; \
+	  cp $(dir $@)synthesized/in/ref.v.boxes $(dir $@)layout/in/ref.v.boxes; \
+	  $(call EQUIVALENCE_ROUTED_OF,$*,$(dir $@)layout/in); \
+	fi
+	if [ "$(EQUIVALENCE_STEPS_$*)" = routed ]; then \
+	  $(call EQUIVALENCE_STEP,$*,$(dir $@)routed,$(EQUIVALENCE_UNDEFINED_$*),stages); \
+	else \
+	  $(call EQUIVALENCE_STEP,$*,$(dir $@)synthesized,$(EQUIVALENCE_UNDEFINED_$*),stages); \
+	  $(call EQUIVALENCE_STEP,$*,$(dir $@)layout,each,none); \
+	fi
+	failed=0; for step in $(EQUIVALENCE_STEPS_$*); do [ "$$(cat $(dir $@)$$step/status)" = 0 ] || failed=1; done; \
+	  if [ $$failed = 0 ]; then echo "PASS equivalence.$*: proved"; touch $@; \
 	  elif grep -q '^equivalence\.$* ' signoff/pending; then \
-	    echo "OPEN equivalence.$*: not proved (exit $$status), listed in signoff/pending"; tail -3 $(dir $@)run.log; \
-	  else echo "FAIL equivalence.$*: not proved (exit $$status)"; tail -3 $(dir $@)run.log; exit 1; fi
+	    echo "OPEN equivalence.$*: not proved, listed in signoff/pending"; \
+	  else echo "FAIL equivalence.$*: not proved"; exit 1; fi
+
+# damaged input: the top's layout step on a routed netlist with one AND gate turned into an OR gate
+# must end not equivalent (exit 1)
+.PHONY: equivalence-bad
+equivalence-bad: $(EQUIVALENCE_BUILD)/langholm_cmp/pass
+	rm -rf $(EQUIVALENCE_BUILD)/bad
+	mkdir -p $(EQUIVALENCE_BUILD)/bad
+	cp -r $(EQUIVALENCE_BUILD)/langholm_cmp/layout $(EQUIVALENCE_BUILD)/bad/layout
+	rm -f $(EQUIVALENCE_BUILD)/bad/layout/run.log $(EQUIVALENCE_BUILD)/bad/layout/report.json $(EQUIVALENCE_BUILD)/bad/layout/status
+	sed -i '0,/ sg13g2_and2_1 /s// sg13g2_or2_1 /' $(EQUIVALENCE_BUILD)/bad/layout/in/net.v
+	grep -q ' sg13g2_or2_1 ' $(EQUIVALENCE_BUILD)/bad/layout/in/net.v
+	status=0; (cd -P $(EQUIVALENCE_BUILD)/bad/layout && $(EQUIVALENCE_PROOF) job.yaml > run.log 2>&1) || status=$$?; \
+	  if [ $$status = 1 ]; then echo "PASS equivalence-bad: the damaged netlist is not equivalent"; \
+	  else echo "FAIL equivalence-bad: the damaged netlist ended with exit $$status, not 1"; exit 1; fi
 
 .PHONY: equivalence $(addprefix equivalence-,$(LEVELS))
 equivalence: $(addprefix equivalence-,$(LEVELS))
