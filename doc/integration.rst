@@ -100,8 +100,11 @@ pins, in order                                    edge           layer    pitch 
 Byte 0 of the data lies nearest the inner corner (1572.48, 1572.48), and
 byte 7 farthest from it. Each pitch is four tracks of its layer. Every
 egress pin is 0.2 wide and 1.0 deep on the block's side of the keep-out edge,
-and its end stops 0.1 short of the edge, clear of the keep-out's
-obstruction.
+and its end stops 0.3 short of the edge, so that it keeps the Metal2 and
+Metal3 spacing of 0.21 to the keep-out's obstruction. The chip's wire from
+the cipher engine's pin crosses that 0.3 to the pin. With 0.1 (up to run
+t31) the router counted each of the 83 egress pins as a spacing violation
+against the obstruction, which has no metal in the GDS.
 
 Reserved tracks
 ---------------

@@ -23,8 +23,8 @@ set p [expr {[$partition getWidth] / double($dbu)}]
 set q [expr {[$partition getHeight] / double($dbu)}]
 set channel_y [expr {($side - 3.0 * $q) / 2.0}]
 
-# egress, one micron deep on the engine's side of the keep-out edge, 0.1 um clear of its
-# obstruction
+# egress, one micron deep on the block's side of the keep-out edge, 0.3 um clear of its
+# obstruction, so that each pin keeps the 0.21 um spacing of Metal2 and Metal3 to it
 set order [open $::env(ROOT)/flow/langholm_cmp/cipher_pin_order.txt]
 foreach line [split [read $order] \n] {
   if {[string match #* $line] || [llength $line] != 5} {
@@ -32,9 +32,9 @@ foreach line [split [read $order] \n] {
   }
   lassign $line pin layer edge x y
   if {$edge eq "west"} {
-    place_pin -pin_name $pin -layer $layer -location [list [expr {$x - 0.6}] $y] -pin_size {1.0 0.2}
+    place_pin -pin_name $pin -layer $layer -location [list [expr {$x - 0.8}] $y] -pin_size {1.0 0.2}
   } else {
-    place_pin -pin_name $pin -layer $layer -location [list $x [expr {$y - 0.6}]] -pin_size {0.2 1.0}
+    place_pin -pin_name $pin -layer $layer -location [list $x [expr {$y - 0.8}]] -pin_size {0.2 1.0}
   }
 }
 close $order
