@@ -666,8 +666,16 @@ unit's bench 2 to 4 cycles from its link register to the port.
 Equivalence
 -----------
 
-The placed netlist of each level is proved equal to the RTL in CI, with the
+The routed netlist of each level is proved equal to the RTL in CI, with the
 partitions and SRAMs as black boxes at the top. Scan is taken out of the
 comparison: ``scan_en`` is held at 0, the scan outputs are removed from
 both sides, and the partitions' chain inputs are reconnected as the RTL
 connects them. The resets are held for the first eight cycles.
+
+The partition's routed netlist is proved against the RTL directly. The top
+is proved in two steps that chain: the synthesized netlist against the RTL,
+and the routed netlist against the synthesized one. Each step proves that
+every behaviour of its netlist after the reset is a behaviour of its
+reference, so the routed top's behaviours are the RTL's. The direct proof of
+the routed top found no relation between the registers within its 900 s on
+runs t26, t28 and t31; the two steps took under 10 s on run t31's layout.
