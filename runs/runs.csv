@@ -64,3 +64,4 @@ t30,e702117,langholm_cmp,detailed route,0.092,0,0.061,,83,2007304,,trial: partit
 t31,e702117,langholm_cmp,detailed route,0.164,0,0.067,,95,2007304,,"partition clock entry balanced and far sinks moved to a nearer leaf (19 moved, 8 buffered); flat skew 0.403/0.168 ns; sign-off --only setup +0.112 hold +0.046 ns; trunk pieces 17 (59.83 um); utilization 70.5%; 95 in the main route's report, 83 after the repair rounds"
 p16,e702117,lzjh_partition,sign-off,0.217,0,0.023,,0,1352694,,release 1.1 run from a clean checkout: SIGNOFF PASS (28 checks); layout equal to p15
 t31,e702117,langholm_cmp,sign-off,0.112,0,0.046,,0,2007304,,release 1.1 run: SIGNOFF PASS (29 checks); flat skew 0.403/0.168 ns; trunk pieces 17 (59.83 um); utilization 70.5%; IR 0.34%; 177.0 mW
+t32,a745550,langholm_cmp,detailed route,0.211,0,0.105,,0,2007304,,"egress pins 0.3 um clear of the keep-out: router violations 83 -> 0 (counted on the finished layout); main route 802 s; flat setup +0.335 hold +0.045 ns; flat skew 0.443/0.144 ns; trunk pieces 40 (149.62 um); utilization 69.9%"

@@ -23,17 +23,32 @@ clean checkout by `make signoff`. Both levels have **SIGNOFF PASS**: the
 partition `lzjh_partition` with 28 checks (run p16) and the top
 `langholm_cmp` with 29 checks (run t31). It differs from release 1.0
 (commit 091adb3, tag `v1.0`) only in the top's clock tree, whose partition
-entry is now balanced on the partitions' mean latency; flat clock skew went
-from 0.802 ns to 0.403 ns at the slow corner and now passes. The design is
-**not signed off**, because two of the project's own checks still fail:
-clock trunk wiring off Metal4 and Metal5 at the top (17 pieces; the
-partition has none) and utilization over 62% at both levels. The flow's own
-equivalence proof of the routed top ends undecided, and the router's report
-at the top counts violations beside the cipher keep-out that sign-off's
-routing check does not see in the GDS. Each stands in
+entry is balanced on the partitions' mean latency. The design is **not
+signed off**, because two of the project's own checks still fail: clock
+trunk wiring off Metal4 and Metal5 at the top (the partition has none) and
+utilization over 62% at both levels. Each stands in
 [signoff/pending](signoff/pending) with its figure, cause and the attempts
 made, and `signoff run --release` was not run. The release record is
 [runs/2026-12-24-release-1.1.rst](runs/2026-12-24-release-1.1.rst).
+
+**Since release 1.1** (commit 337dadd, top run t32, partition p16
+unchanged; record [runs/2026-12-24-egress-pins.rst](runs/2026-12-24-egress-pins.rst)):
+the egress pins end 0.3 um short of the cipher keep-out edge, so they keep
+the 0.21 um spacing to its obstruction, and the router's violations at the
+top went from 83 to 0; the router count is now read on the finished layout;
+and the flow's own equivalence proof passes at the top, in two steps (RTL to
+synthesized, synthesized to routed). On t32 the top's routed setup is
++0.211 ns and hold +0.105 ns (the flow's report), flat setup +0.335 ns and
+hold +0.045 ns, flat skew 0.443 ns slow and 0.144 ns fast, top utilization
+69.9%, and the trunk wiring 40 pieces (149.62 um; 17 on t31, since the
+count moves with placement). Scan, reset, padding, reserved tracks and the
+floorplan check pass. A clean clone of 337dadd passed CI in 38 minutes and
+rebuilt t32's layout equal by checksum. **Run t32 has no whole sign-off
+yet.** Both whole runs of its top were ended by the kernel's out-of-memory
+killer while its rule checks ran. The 25 groups that finished in the first
+run all passed; drc, lvs, rtl and levels did not finish, and ran again as a
+separate `--only` run on 6 cores (see the record). Release 1.1 stays the last
+signed-off layout.
 
 **RTL freeze** was declared at commit 1101240. Changes since, each with
 its report or failing test as the reason: the ingress port registered at
@@ -70,7 +85,7 @@ and 200 ps setup uncertainty, from extracted parasitics.
 | flush latency, idle lane | at most 36 cycles | 31 | met |
 | coverage, lines and branches | 90% a module | partition 100% / 98.6%, top 99.4% / 98.1% | met |
 | mutants caught, all / control | 85% / 70% | partition 86.7% / 95% with its own bench alone; top 90% / 95% | met |
-| equivalence to the RTL | proved | sign-off's `equiv` proves both routed netlists equal to the synthesized ones, and `rtl` matches the top to the RTL with 645 of 28700 points by 20,000 random cycles rather than proof; the flow's own proof passes at the partition and ends undecided at the top | met by sign-off; the flow's top proof open |
+| equivalence to the RTL | proved | sign-off's `equiv` proves both routed netlists equal to the synthesized ones, and `rtl` matches the top to the RTL with 645 of 28700 points by 20,000 random cycles rather than proof; the flow's own proof passes at both levels, the top in two steps since commit d090907 (on t31's and t32's layouts) | met |
 | sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition PASS (28 checks, p16); top PASS (29 checks, t31) | met |
 
 The three layout rule checks, the scan and reset simulations, flat timing,
@@ -79,7 +94,7 @@ skew and insertion delay and utilization are the project's own scripts
 `flat-clock`, `utilization`); each has a target that must fail on a damaged
 input. Everything else is judged by the `signoff` command.
 
-The pictures show the routed top, with the west column of three partitions,
+The pictures show the routed top (run t32), with the west column of three partitions,
 `u_partition3` in the southeast corner and the cipher keep-out, and the
 routed partition in [doc/lzjh_partition_routed.png](doc/lzjh_partition_routed.png).
 The chip team's notes are in [doc/integration.rst](doc/integration.rst).
