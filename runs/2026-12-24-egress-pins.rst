@@ -137,8 +137,31 @@ The first whole sign-off of t32 ran beside that CI run. The kernel's
 out-of-memory killer ended the sign-off's own process and three of its
 KLayout rule-check jobs (22 GB each at most) while the CI run's layout tool
 held memory too, after 20 of its groups had passed. The sign-off was run
-again alone. A whole sign-off of the top and a CI run do not fit side by
-side in 47 GB.
+again alone, on all 15 cores, and the killer ended its process and a
+KLayout job again during the rule checks (a 17 GB, a 15 GB and a 9 GB job
+and the 13 GB process at once). A whole sign-off of the top does not fit in
+47 GB at 15 cores, with or without a CI run beside it.
+
+The groups that did not finish ran as ``signoff run --only
+drc,lvs,rtl,levels -j 6 --out build/signoff/t32-rest``:
+
+.. code-block:: text
+
+   ERROR lvs          12 of 13 items passed, 634 s
+           error inside/lzjh_partition: nothing shows that this macro is clean: give its SPICE as
+           netlist, or give its gds and sign that off first
+   PASS  rtl          7 of 7 items passed, 676 s
+           note: not a full proof: 714 of 28700 compare points rest on 20000 random cycles
+
+The lvs error is about the build folder, not the layout. t32's build holds
+no sign-off report of the partition, since only the flow's results were
+copied into it, and the partition's sign-off was not run there. drc was
+still running after 32 minutes, when the session closed, and has no verdict.
+Before it, the first whole run's 25 finished groups had passed, among them
+slack, clocks, electrical, routing, ir, power, gatesim, equiv and mutants.
+Run t32 therefore has no whole sign-off. The next step is ``make signoff
+SIGNOFF_FLAGS='--record -j 6'`` from a clean checkout, which signs off the
+partition first.
 
 What was not done
 -----------------

@@ -65,3 +65,4 @@ t31,e702117,langholm_cmp,detailed route,0.164,0,0.067,,95,2007304,,"partition cl
 p16,e702117,lzjh_partition,sign-off,0.217,0,0.023,,0,1352694,,release 1.1 run from a clean checkout: SIGNOFF PASS (28 checks); layout equal to p15
 t31,e702117,langholm_cmp,sign-off,0.112,0,0.046,,0,2007304,,release 1.1 run: SIGNOFF PASS (29 checks); flat skew 0.403/0.168 ns; trunk pieces 17 (59.83 um); utilization 70.5%; IR 0.34%; 177.0 mW
 t32,a745550,langholm_cmp,detailed route,0.211,0,0.105,,0,2007304,,"egress pins 0.3 um clear of the keep-out: router violations 83 -> 0 (counted on the finished layout); main route 802 s; flat setup +0.335 hold +0.045 ns; flat skew 0.443/0.144 ns; trunk pieces 40 (149.62 um); utilization 69.9%"
+t32,337dadd,langholm_cmp,sign-off,,,,,,2007304,,"not signed off: two whole runs ended by the out-of-memory killer in the rule checks after 25 groups passed; --only drc,lvs,rtl,levels -j 6: rtl PASS, lvs ERROR (no partition sign-off report in the build folder), drc unfinished at the close"

@@ -46,8 +46,9 @@ floorplan check pass. A clean clone of 337dadd passed CI in 38 minutes and
 rebuilt t32's layout equal by checksum. **Run t32 has no whole sign-off
 yet.** Both whole runs of its top were ended by the kernel's out-of-memory
 killer while its rule checks ran. The 25 groups that finished in the first
-run all passed; drc, lvs, rtl and levels did not finish, and ran again as a
-separate `--only` run on 6 cores (see the record). Release 1.1 stays the last
+run all passed. Of the rest, run again with `--only` on 6 cores, rtl passed,
+lvs stopped at the partition, which had no sign-off report in that build
+folder, and drc had not ended when the session closed (see the record). Release 1.1 stays the last
 signed-off layout.
 
 **RTL freeze** was declared at commit 1101240. Changes since, each with
