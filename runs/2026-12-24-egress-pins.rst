@@ -138,7 +138,7 @@ out-of-memory killer ended the sign-off's own process and three of its
 KLayout rule-check jobs (22 GB each at most) while the CI run's layout tool
 held memory too, after 20 of its groups had passed. The sign-off was run
 again alone, on all 15 cores, and the killer ended its process and a
-KLayout job again during the rule checks (a 17 GB, a 15 GB and a 9 GB job
+KLayout job again during the rule checks (KLayout jobs of 17, 15, 9 and 4 GB
 and the 13 GB process at once). A whole sign-off of the top does not fit in
 47 GB at 15 cores, with or without a CI run beside it.
 
