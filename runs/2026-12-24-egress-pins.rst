@@ -156,7 +156,8 @@ drc,lvs,rtl,levels -j 6 --out build/signoff/t32-rest``:
 The lvs error is about the build folder, not the layout. t32's build holds
 no sign-off report of the partition, since only the flow's results were
 copied into it, and the partition's sign-off was not run there. drc was
-still running after 32 minutes, when the session closed, and has no verdict.
+still running after 46 minutes, with one of its rule decks finished, when the
+session closed; it was stopped and has no verdict.
 Before it, the first whole run's 25 finished groups had passed, among them
 slack, clocks, electrical, routing, ir, power, gatesim, equiv and mutants.
 Run t32 therefore has no whole sign-off. The next step is ``make signoff
