@@ -42,7 +42,12 @@ export TNS_END_PERCENT = 100
 
 # clock tree
 # The partitions' views carry their trees' latency, which the top's tree is balanced against.
-export CTS_ARGS = -max_skew 0.3
+# Only the root net gets the tree's non-default rule. Since the partitions' views cover over a
+# quarter of the core, the tree builder otherwise gives it to every trunk, whose Metal4 spacing of
+# 0.56 um lets a trunk drop onto a buffer's pin only where three tracks are free. Elsewhere it
+# jogged on Metal2 and Metal3 (40 pieces on run t32, 6 on the same placement with the rule on the
+# root alone).
+export CTS_ARGS = -max_skew 0.3 -apply_ndr root_only
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/placing.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export KEEP_REGISTER_PLACES = 1
@@ -58,6 +63,8 @@ export FAR_CLOCK_MOVE = 60
 export PARTITION_CLOCK_BUFFER = sg13g2_buf_8
 export PARTITION_CLOCK_CHAIN = 6
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
+# Clock buffers on a trunk move out from under the Metal4 straps, as in the partition.
+export TRUNK_BUFFERS_OFF_STRAPS = 1
 # Late data read 15% slower than the tables, the layout tool's default for designs with clock gates,
 # and 0.2 ns kept in hand after the tree: at 5% and 0.05 ns the routed top missed setup by 0.563 ns
 # over 1488 endpoints (run t12), at 15% and 0.2 ns by 38.9 ns in all (run t13b).

@@ -120,6 +120,24 @@ foreach inst [$block getInsts] {
   }
 }
 
+# channel under the inner band's SRAMs
+#
+# The 20 um between u_partition3 and the descriptor table and input counter, and the gap between
+# those two, hold no cells. Cells there could send their wires out only through the gap, which
+# global routing then filled to 123% (run t32).
+set south_boxes {}
+foreach inst [$block getInsts] {
+  foreach pattern {u_scheduler.u_descriptor.u_macro u_byte_counters.u_input_count.u_macro} {
+    if {[string match *$pattern [$inst getName]]} {
+      lappend south_boxes [$inst getBBox]
+    }
+  }
+}
+set south_boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $south_boxes]
+lassign $south_boxes west east
+odb::dbBlockage_create $block [$west xMin] [dbu $q] [dbu $side] [$west yMin]
+odb::dbBlockage_create $block [$west xMax] [$west yMin] [$east xMin] [$west yMax]
+
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
     if {![$inst isPlaced]} {
