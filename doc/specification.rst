@@ -459,6 +459,16 @@ the middle of the shortest and longest latency inside the partition, as its
 timing view gives them, so that the partitions' registers and the top's
 line up on average.
 
+Clock trunks, the clock nets that drive no flip-flop, latch, clock gate or
+SRAM, are routed on Metal4 and Metal5, and leave them only for the via stack
+and jog of at most 3 um at a pin. That includes the net from the divider to
+the clock mux. At the top only the root net has the tree's non-default
+rule of double spacing. With it on every trunk, a trunk could drop onto a
+buffer's pin only where three Metal4 tracks were free, and jogged on Metal2
+and Metal3 elsewhere. The partition's tree keeps the rule on its upper
+levels (18 nets). Buffers and inverters on a trunk stand clear of the Metal4
+straps and the reserved tracks beside them, at both levels.
+
 Sizing
 ------
 
@@ -578,7 +588,10 @@ The descriptor table sits at the east end of the inner band, the egress
 buffer and the output counter under the cipher keep-out, pins facing
 south, and the input counter west of the descriptor table. The south block
 holds no SRAM: at its south end one blocked the wires from the south-edge
-pins, and at its north end the block's exit to the inner band.
+pins, and at its north end the block's exit to the inner band. The 20 um
+channel between ``u_partition3`` and the descriptor table and input
+counter, and the gap between those two, hold no cells, because wires from
+cells there could leave only through that gap.
 
 Reserved tracks and power
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -66,3 +66,7 @@ p16,e702117,lzjh_partition,sign-off,0.217,0,0.023,,0,1352694,,release 1.1 run fr
 t31,e702117,langholm_cmp,sign-off,0.112,0,0.046,,0,2007304,,release 1.1 run: SIGNOFF PASS (29 checks); flat skew 0.403/0.168 ns; trunk pieces 17 (59.83 um); utilization 70.5%; IR 0.34%; 177.0 mW
 t32,a745550,langholm_cmp,detailed route,0.211,0,0.105,,0,2007304,,"egress pins 0.3 um clear of the keep-out: router violations 83 -> 0 (counted on the finished layout); main route 802 s; flat setup +0.335 hold +0.045 ns; flat skew 0.443/0.144 ns; trunk pieces 40 (149.62 um); utilization 69.9%"
 t32,337dadd,langholm_cmp,sign-off,,,,,,2007304,,"not signed off: two whole runs ended by the out-of-memory killer in the rule checks after 25 groups passed; --only drc,lvs,rtl,levels -j 6: rtl PASS, lvs ERROR (no partition sign-off report in the build folder), drc unfinished at the close"
+p17,9f7a30e,lzjh_partition,sign-off,0.217,0,0.023,,0,1352694,,release 1.2 run from a clean checkout with -j 6: SIGNOFF PASS (28 checks); layout equal to p16
+t32,9f7a30e,langholm_cmp,sign-off,0.235,0,0.090,2717,0,2007304,,"release 1.2 run: SIGNOFF PASS (29 checks); -j 6, 27.6 GB at most, drc 1670 s; 175.8 mW; trunk pieces 40; utilization 69.9%"
+t33a,9f7a30e,langholm_cmp,detailed route (trial),,,,2564,54,2007304,,"trial on t32's placement: the tree's non-default rule on the root alone; trunk pieces 40 -> 6; main route stopped at 90 violations, 54 after the repair rounds, at the gap between the input counter and the descriptor table"
+t33,9ea4100,langholm_cmp,detailed route,0.106,0,0.103,2000,0,2007304,,"rule on the root alone, no cells under the south SRAMs, divider-to-mux trunk restricted, trunk buffers off the straps: trunk pieces 0; main route 42 s; flat setup +0.159 hold +0.109 ns; flat skew 0.425/0.138 ns; utilization 71.0%"
