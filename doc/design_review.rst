@@ -149,6 +149,16 @@ C16    The tree builder balanced each partition's       A chain of clock buffers
        latest register, so the partitions' registers    middle of the view's latency to the top         ``slack`` and ``clocks``
        ran 0.34 ns early and flat skew was 0.802 ns     registers' mean; sinks far from their leaf
        (run t28).                                       buffer move to a nearer one
+C17    Every top trunk had the tree's double-spacing    Only the root net has the rule; the net from    layout rule check of the trunks (run
+       rule, so it reached a buffer's pin on Metal4     the divider to the clock mux is held to         t33: 0 pieces)
+       only where three tracks were free and jogged     Metal4 and Metal5 too; trunk buffers move off
+       on Metal2 and Metal3 elsewhere (40 pieces, run   the Metal4 straps at the top as well
+       t32).
+C18    Cells in the channel between ``u_partition3``    The channel and the gap hold no cells           router violations and global-route
+       and the south SRAMs could send wires out only                                                    congestion (run t33: 0 violations,
+       through the gap between the SRAMs (global                                                        tightest area 113% in the west channel)
+       route 123% there, run t32; 54 violations left
+       on trial t33a).
 =====  ===============================================  ==============================================  =======================================
 
 Second review

@@ -82,21 +82,21 @@ trunk search follows the clock mux's other input back through the divider's
 buffers, and trunk buffers move off the Metal4 straps at the top as in the
 partition. The partition's layout is unchanged (p16, by checksum).
 
-==============================================  ==============  =======================
-figure                                          run t32         run t33
-==============================================  ==============  =======================
-trunk pieces off Metal4 and Metal5              40 (149.62 um)  0
-trunk nets                                      371             285
-clock buffers built by the tree                 2077            1494
-tightest global-route area                      123%            113% (west channel)
-main detailed route                             802 s           42 s
-router violations, finished layout              0               0
-routed setup / hold (flow)                      +0.211 / +0.105 +0.106 / +0.103 ns
-flat setup / hold                               +0.335 / +0.045 +0.159 / +0.109 ns
-flat skew, slow / fast                          0.443 / 0.144   0.425 / 0.138 ns
-flat insertion delay, slow                      3.275 ns        3.539 ns
-top utilization, routed                         69.9%           71.0%
-==============================================  ==============  =======================
+==================================  ===============  ===================
+figure                              run t32          run t33
+==================================  ===============  ===================
+trunk pieces off Metal4 and Metal5  40 (149.62 um)   0
+trunk nets                          371              285
+clock buffers built by the tree     2077             1494
+tightest global-route area          123%             113% (west channel)
+main detailed route                 802 s            42 s
+router violations, finished layout  0                0
+routed setup / hold, flow (ns)      +0.211 / +0.105  +0.106 / +0.103
+flat setup / hold (ns)              +0.335 / +0.045  +0.159 / +0.109
+flat skew, slow / fast (ns)         0.443 / 0.144    0.425 / 0.138
+flat insertion delay, slow (ns)     3.275            3.539
+top utilization, routed             69.9%            71.0%
+==================================  ===============  ===================
 
 .. code-block:: text
 
@@ -113,6 +113,50 @@ and the flow's equivalence proof at both levels pass on t33. The trunk row
 leaves signoff/pending. Top utilization rose by 1.1 points and stays open;
 the cells from the channel went elsewhere in the top region, and the figure
 has moved between 69.6% and 71.5% over runs t23 to t33.
+
+Release 1.3: run t33 signed off
+-------------------------------
+
+A clean clone of commit 9ea4100 was built and signed off by ``make signoff
+SIGNOFF_FLAGS='--record -j 6'`` in 50 minutes; the command exited 0. Its
+routed DEFs are equal by checksum to run t33's, which was built in a working
+copy with the same settings, and to p16's, so the partition's sign-off is
+run p18 on p16's layout. Both levels have SIGNOFF PASS, and every project
+check passes except utilization at both levels. Commit 9ea4100 is tagged
+``v1.3``. The top's used memory peaked at 24.5 GB. A clean clone run through
+``.ci/run`` with an empty home folder passed in 998 s, beside the sign-off's
+flow and partition steps, and rebuilt the same two DEFs.
+
+.. code-block:: text
+
+   lzjh_partition, run p18
+   PASS  slack        42 of 42 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS lzjh_partition: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+   langholm_cmp, run t33
+   PASS  slack        48 of 48 items passed, 133 s
+   PASS  clocks       13 of 13 items passed, 287 s
+   PASS  ir           2 of 2 items passed, 605 s
+   PASS  lvs          12 of 12 items passed, 641 s
+   PASS  routing      6 of 6 items passed, 662 s
+   PASS  rtl          7 of 7 items passed, 682 s
+           note: not a full proof: 595 of 28700 compare points rest on 20000 random cycles
+   PASS  mutants      5 of 5 items passed, 1302 s
+   PASS  drc          3 of 3 items passed, 1559 s
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: power_mw=176.92 setup_slack_ns=0.020749 hold_slack_ns=0.074441
+   SIGNOFF PASS langholm_cmp: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+   setup/func/slow_1p08V_125C  0.020749 ns (at least 0), u_scheduler.outgoing_channel[28]$_DFFE_PP0P_/Q
+                               to u_scheduler.u_descriptor.u_macro/A_MEN
+   drop/VDD  0.31608 % (at most 1.5), 3.79 mV
+   drop/VSS  0.25533 % (at most 1.5), 3.06 mV
+
+The top's setup slack at sign-off fell from +0.235 ns (t32) to +0.021 ns.
+The worst path ends at the descriptor table's memory enable, whose cells
+can no longer stand in the channel below it. The flow's own routed report
+read +0.106 ns, and flat timing +0.159 ns.
 
 Strict antenna reading of t32
 -----------------------------

@@ -70,3 +70,5 @@ p17,9f7a30e,lzjh_partition,sign-off,0.217,0,0.023,,0,1352694,,release 1.2 run fr
 t32,9f7a30e,langholm_cmp,sign-off,0.235,0,0.090,2717,0,2007304,,"release 1.2 run: SIGNOFF PASS (29 checks); -j 6, 27.6 GB at most, drc 1670 s; 175.8 mW; trunk pieces 40; utilization 69.9%"
 t33a,9f7a30e,langholm_cmp,detailed route (trial),,,,2564,54,2007304,,"trial on t32's placement: the tree's non-default rule on the root alone; trunk pieces 40 -> 6; main route stopped at 90 violations, 54 after the repair rounds, at the gap between the input counter and the descriptor table"
 t33,9ea4100,langholm_cmp,detailed route,0.106,0,0.103,2000,0,2007304,,"rule on the root alone, no cells under the south SRAMs, divider-to-mux trunk restricted, trunk buffers off the straps: trunk pieces 0; main route 42 s; flat setup +0.159 hold +0.109 ns; flat skew 0.425/0.138 ns; utilization 71.0%"
+p18,9ea4100,lzjh_partition,sign-off,0.217,0,0.023,,0,1352694,,release 1.3 run from a clean checkout with -j 6: SIGNOFF PASS (28 checks); layout equal to p16
+t33,9ea4100,langholm_cmp,sign-off,0.021,0,0.074,2000,0,2007304,,"release 1.3 run: SIGNOFF PASS (29 checks); layout equal to t33's detailed route by checksum; trunk pieces 0; 176.9 mW; IR 0.32%; utilization 71.0%"

@@ -6,19 +6,19 @@ langholm_cmp,bench_flush_latency_cycles,31
 langholm_cmp,bench_incompressible_bytes_per_kcycle,3181
 langholm_cmp,bench_incompressible_egress_bytes_per_kcycle,3549
 langholm_cmp,bench_ingress_bytes_per_kcycle,4070
-langholm_cmp,cell_area_um2,1.12185e+06
+langholm_cmp,cell_area_um2,1.14276e+06
 langholm_cmp,core_area_um2,9.89077e+06
 langholm_cmp,die_area_um2,9.89077e+06
 langholm_cmp,excepted_endpoints,10
 langholm_cmp,exceptions,6
-langholm_cmp,hold_slack_ns,0.089995
+langholm_cmp,hold_slack_ns,0.074441
 langholm_cmp,max_delays_ns,13.333
 langholm_cmp,period_ns,6.666
-langholm_cmp,power_mw,175.804
-langholm_cmp,setup_slack_ns,0.234781
+langholm_cmp,power_mw,176.924
+langholm_cmp,setup_slack_ns,0.020749
 langholm_cmp,synth_cells,45669
-langholm_cmp,timed_endpoints,42369
-langholm_cmp,wire_length_um,4.52982e+06
+langholm_cmp,timed_endpoints,42353
+langholm_cmp,wire_length_um,4.51343e+06
 lzjh_partition,bench_cycles,59122
 lzjh_partition,cell_area_um2,542397
 lzjh_partition,core_area_um2,1.34136e+06

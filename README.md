@@ -18,38 +18,21 @@ protocol models in [doc/protocol_model.rst](doc/protocol_model.rst).
 
 ## Status
 
-**Release 1.1** is commit e702117 (tag `v1.1`), built and signed off from a
-clean checkout by `make signoff`. Both levels have **SIGNOFF PASS**: the
-partition `lzjh_partition` with 28 checks (run p16) and the top
-`langholm_cmp` with 29 checks (run t31). It differs from release 1.0
-(commit 091adb3, tag `v1.0`) only in the top's clock tree, whose partition
-entry is balanced on the partitions' mean latency. The design is **not
-signed off**, because two of the project's own checks still fail: clock
-trunk wiring off Metal4 and Metal5 at the top (the partition has none) and
-utilization over 62% at both levels. Each stands in
+**Release 1.3** is commit 9ea4100 (tag `v1.3`), built and signed off from a
+clean checkout by `make signoff` in 50 minutes. Both levels have **SIGNOFF
+PASS**: the partition `lzjh_partition` with 28 checks (run p18, the layout of
+p16) and the top `langholm_cmp` with 29 checks (run t33). It differs from
+release 1.2 (commit 9f7a30e, tag `v1.2`, runs p17 and t32, also signed off at
+both levels) in the top's clock trunks, which are now on Metal4 and Metal5
+only: the tree's double-spacing rule is kept to the root net, the net from
+the clock divider to the clock mux is held to those layers, trunk buffers
+stand clear of the Metal4 straps, and the channel under the inner band's
+south SRAMs holds no cells. The design is **not signed off**, because one of
+the project's own checks still fails: utilization over 62% at both levels
+(partition 71.7%, top region 71.0%). It stands in
 [signoff/pending](signoff/pending) with its figure, cause and the attempts
-made, and `signoff run --release` was not run. The release record is
-[runs/2026-12-24-release-1.1.rst](runs/2026-12-24-release-1.1.rst).
-
-**Since release 1.1** (commit 337dadd, top run t32, partition p16
-unchanged; record [runs/2026-12-24-egress-pins.rst](runs/2026-12-24-egress-pins.rst)):
-the egress pins end 0.3 um short of the cipher keep-out edge, so they keep
-the 0.21 um spacing to its obstruction, and the router's violations at the
-top went from 83 to 0; the router count is now read on the finished layout;
-and the flow's own equivalence proof passes at the top, in two steps (RTL to
-synthesized, synthesized to routed). On t32 the top's routed setup is
-+0.211 ns and hold +0.105 ns (the flow's report), flat setup +0.335 ns and
-hold +0.045 ns, flat skew 0.443 ns slow and 0.144 ns fast, top utilization
-69.9%, and the trunk wiring 40 pieces (149.62 um; 17 on t31, since the
-count moves with placement). Scan, reset, padding, reserved tracks and the
-floorplan check pass. A clean clone of 337dadd passed CI in 38 minutes and
-rebuilt t32's layout equal by checksum. **Run t32 has no whole sign-off
-yet.** Both whole runs of its top were ended by the kernel's out-of-memory
-killer while its rule checks ran. The 25 groups that finished in the first
-run all passed. Of the rest, run again with `--only` on 6 cores, rtl passed,
-lvs stopped at the partition, which had no sign-off report in that build
-folder, and drc had not ended when the session closed (see the record). Release 1.1 stays the last
-signed-off layout.
+made, and `signoff run --release` was not run. The record is
+[runs/2026-12-24-trunks.rst](runs/2026-12-24-trunks.rst).
 
 **RTL freeze** was declared at commit 1101240. Changes since, each with
 its report or failing test as the reason: the ingress port registered at
@@ -62,21 +45,21 @@ proved equal to the previous unit by `make egress-choice-proof`). The die is
 the square of S = 3144.96 um; the partition outline is p x q = 1311.36 x
 1031.52 um, with 25.2 um channels in the west column.
 
-Figures come from the release run of commit e702117 (partition run p16,
-top run t31), recorded in [runs/](runs/), unless a row names another run.
+Figures come from the release run of commit 9ea4100 (partition run p18,
+top run t33), recorded in [runs/](runs/), unless a row names another run.
 Timing is at the slow corner (setup) and the fast corner (hold) with 5% OCV
 and 200 ps setup uncertainty, from extracted parasitics.
 
 | target | limit | measured | status |
 |---|---|---|---|
-| setup, core_clk 150 MHz, slow corner | 0 ns slack | partition +0.217 ns, top +0.112 ns (sign-off); flat +0.265 ns | met |
-| hold, fast corner | 0 ns slack | partition +0.023 ns, top +0.046 ns (sign-off); flat +0.068 ns | met |
-| flat clock skew / insertion delay, all levels | 0.7 ns / 5.1 ns | 0.403 ns / 3.52 ns slow, 0.168 ns / 1.54 ns fast | met |
-| utilization, partitions and top | 62% | partition 71.7%, top region 70.5%, routed | open |
+| setup, core_clk 150 MHz, slow corner | 0 ns slack | partition +0.217 ns, top +0.021 ns (sign-off); flat +0.159 ns | met |
+| hold, fast corner | 0 ns slack | partition +0.023 ns, top +0.074 ns (sign-off); flat +0.109 ns | met |
+| flat clock skew / insertion delay, all levels | 0.7 ns / 5.1 ns | 0.425 ns / 3.54 ns slow, 0.138 ns / 1.52 ns fast | met |
+| utilization, partitions and top | 62% | partition 71.7%, top region 71.0%, routed | open |
 | channels between partitions | at most 30 um | 25.2 um | met |
-| static IR drop | 1.5% each level | partition 0.16% (1.87 mV); top 0.34% (4.08 mV) with each partition at 24.48 mW ([maps](doc/langholm_cmp_ir.png)) | met |
+| static IR drop | 1.5% each level | partition 0.16% (1.87 mV); top 0.32% (3.79 mV) with each partition at 24.48 mW ([maps](doc/langholm_cmp_ir.png)) | met |
 | DRC and LVS | clean | both levels clean | met |
-| clock trunks on Metal4 and Metal5 only | no violation | partition 0; top 17 pieces, 59.83 um | top open |
+| clock trunks on Metal4 and Metal5 only | no violation | partition 0, top 0 | met |
 | one empty site beside the listed cells | no violation | partition 0, top 0 | met |
 | no block wire on a reserved track | no violation | partition 0, top 0 | met |
 | scan shift through every chain | all chains | partition 4 of 4, top 8 of 8 with the partitions' chains | met |
@@ -86,8 +69,8 @@ and 200 ps setup uncertainty, from extracted parasitics.
 | flush latency, idle lane | at most 36 cycles | 31 | met |
 | coverage, lines and branches | 90% a module | partition 100% / 98.6%, top 99.4% / 98.1% | met |
 | mutants caught, all / control | 85% / 70% | partition 86.7% / 95% with its own bench alone; top 90% / 95% | met |
-| equivalence to the RTL | proved | sign-off's `equiv` proves both routed netlists equal to the synthesized ones, and `rtl` matches the top to the RTL with 645 of 28700 points by 20,000 random cycles rather than proof; the flow's own proof passes at both levels, the top in two steps since commit d090907 (on t31's and t32's layouts) | met |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition PASS (28 checks, p16); top PASS (29 checks, t31) | met |
+| equivalence to the RTL | proved | sign-off's `equiv` proves both routed netlists equal to the synthesized ones, and `rtl` matches the top to the RTL with 595 of 28700 points by 20,000 random cycles rather than proof; the flow's own proof passes at both levels, the top in two steps | met |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition PASS (28 checks, p18); top PASS (29 checks, t33) | met |
 
 The three layout rule checks, the scan and reset simulations, flat timing,
 skew and insertion delay and utilization are the project's own scripts
@@ -95,7 +78,7 @@ skew and insertion delay and utilization are the project's own scripts
 `flat-clock`, `utilization`); each has a target that must fail on a damaged
 input. Everything else is judged by the `signoff` command.
 
-The pictures show the routed top (run t32), with the west column of three partitions,
+The pictures show the routed top (run t33), with the west column of three partitions,
 `u_partition3` in the southeast corner and the cipher keep-out, and the
 routed partition in [doc/lzjh_partition_routed.png](doc/lzjh_partition_routed.png).
 The chip team's notes are in [doc/integration.rst](doc/integration.rst).
