@@ -24,6 +24,7 @@ include flow/flow.mk
 include flow/views.mk
 include scripts/layout_rules.mk
 include scripts/flat.mk
+include scripts/antenna.mk
 include tests/gate/gate.mk
 include tests/formal/formal.mk
 
@@ -67,7 +68,8 @@ signoff: final abstract views views-check
 	status=0; \
 	  signoff run signoff/lzjh_partition.toml $(SIGNOFF_FLAGS) || status=1; \
 	  signoff run signoff/langholm_cmp.toml $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) --no-print-directory -k check-layout-rules scan-test reset-test flat-timing flat-clock utilization || status=1; \
+	  $(MAKE) --no-print-directory -k check-layout-rules scan-test reset-test flat-timing flat-clock utilization \
+	    antenna-strict || status=1; \
 	  exit $$status
 
 .PHONY: ci
