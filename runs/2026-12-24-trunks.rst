@@ -158,17 +158,31 @@ The worst path ends at the descriptor table's memory enable, whose cells
 can no longer stand in the channel below it. The flow's own routed report
 read +0.106 ns, and flat timing +0.159 ns.
 
-Strict antenna reading of t32
------------------------------
+Antenna rules read strictly
+---------------------------
 
-The partitions' timing views carry no antenna values, so nets across a
-partition's edge are not judged by the router's antenna check, and the
-kit's antenna deck counts a diode that only a higher metal joins. The kit's
-deck was run once, outside the project, with a diode counted only on the
-layers where it is already joined, on t32's merged GDS (250 million shapes,
-4 threads, 22 minutes, 5.4 GB). It reported no item. The reading was not
-tried on a damaged layout, so it is a probe and not one of the project's
-checks.
+The top's router does not repair the nets that cross a partition's edge
+against the gates inside it, and the kit's antenna deck counts a diode that
+only a higher metal joins. ``make antenna-strict`` runs
+a copy of the kit's deck on the top's merged GDS in which a layer's ratio is
+zeroed only where the diode is already joined on that layer
+(``scripts/antenna_strict.py``). ``make antenna-strict-bad`` removes the
+703 diodes that the top places itself (the partitions' and the SRAMs' stay)
+and must fail. It joined the own checks of ``make signoff`` after release
+1.3 and was run on release 1.3's build after its sign-off. The same reading
+had been tried once by hand on t32's GDS. The first run of the target
+failed because KLayout wrote its report relative to the GDS's folder, could
+not, and still ended with 0. The script now passes absolute paths and takes
+a missing report or any error line in the log as a failure.
+
+==========================================  ======================================
+layout                                      items (4 threads, about 17 minutes,
+                                            5.5 GB)
+==========================================  ======================================
+t32, by hand                                0
+t33, ``make antenna-strict``                0 (31 rules)
+t33 without the top's diodes, ``-bad``      160 (Ant.b on Metal3 to TopMetal2)
+==========================================  ======================================
 
 What was not done
 -----------------

@@ -32,7 +32,10 @@ the project's own checks still fails: utilization over 62% at both levels
 (partition 71.7%, top region 71.0%). It stands in
 [signoff/pending](signoff/pending) with its figure, cause and the attempts
 made, and `signoff run --release` was not run. The record is
-[runs/2026-12-24-trunks.rst](runs/2026-12-24-trunks.rst).
+[runs/2026-12-24-trunks.rst](runs/2026-12-24-trunks.rst). After the release,
+a stricter reading of the antenna rules on the top's merged GDS joined the
+own checks (`make antenna-strict`). On release 1.3's build it finds no item,
+and with the top's own diodes removed it finds 160.
 
 **RTL freeze** was declared at commit 1101240. Changes since, each with
 its report or failing test as the reason: the ingress port registered at
@@ -61,6 +64,7 @@ and 200 ps setup uncertainty, from extracted parasitics.
 | DRC and LVS | clean | both levels clean | met |
 | clock trunks on Metal4 and Metal5 only | no violation | partition 0, top 0 | met |
 | one empty site beside the listed cells | no violation | partition 0, top 0 | met |
+| antenna rules at the partitions' edges, diode counted only where joined | no item | top GDS with the partitions, 0 (`make antenna-strict` on t33's build) | met |
 | no block wire on a reserved track | no violation | partition 0, top 0 | met |
 | scan shift through every chain | all chains | partition 4 of 4, top 8 of 8 with the partitions' chains | met |
 | four-state reset, control outputs known | none unknown | both levels, RTL and netlist | met |
@@ -73,10 +77,11 @@ and 200 ps setup uncertainty, from extracted parasitics.
 | sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition PASS (28 checks, p18); top PASS (29 checks, t33) | met |
 
 The three layout rule checks, the scan and reset simulations, flat timing,
-skew and insertion delay and utilization are the project's own scripts
-(`make check-layout-rules`, `scan-test`, `reset-test`, `flat-timing`,
-`flat-clock`, `utilization`); each has a target that must fail on a damaged
-input. Everything else is judged by the `signoff` command.
+skew and insertion delay, utilization and a stricter reading of the antenna
+rules on the top's merged GDS are the project's own scripts (`make
+check-layout-rules`, `scan-test`, `reset-test`, `flat-timing`, `flat-clock`,
+`utilization`, `antenna-strict`); each has a target that must fail on a
+damaged input. Everything else is judged by the `signoff` command.
 
 The pictures show the routed top (run t33), with the west column of three partitions,
 `u_partition3` in the southeast corner and the cipher keep-out, and the
@@ -103,6 +108,7 @@ project's sign-off. `build/` may be a folder or a link to a cache folder.
 | `make bench-accounting` | the bench with each lane's lost cycles by cause |
 | `make area-breakdown` | cell area added after placement, by kind |
 | `make signoff` | both levels to GDS, the hand-off views, the whole sign-off of each, and the project's own checks (outside CI) |
+| `make antenna-strict` | the antenna rules on the top's merged GDS, a diode counted only on the layers that join it (outside CI, about 17 minutes) |
 | `make doc-pictures` | the layout pictures in doc/ |
 | `make doc-ir-maps` | the IR-drop maps in doc/, from the last whole sign-off run |
 
