@@ -193,6 +193,87 @@ puts $result [format "%-32s %8d %12.0f %8d %12.0f %12.0f %8.2f" "antenna diodes,
   [dict get $added_area antenna] [dict get $removed antenna] [dict get $removed_area antenna] $net [percent $net]]
 puts $result "fill and tap cells, not in the total: $fill"
 puts $result ""
+# hold buffers by the class of the endpoints they delay
+#
+# Each hold buffer is followed forward through combinational cells to the timing endpoints it
+# delays, and counted in the class of those endpoints: a scan flop's scan input or a partition's scan inputs (shift paths), an
+# SRAM pin, a partition's other inputs, an output port, a clock gate's enable, or any other
+# register or logic input (functional paths). A buffer whose pins fall in several classes is
+# counted as mixed.
+proc endpoint_classes {net} {
+  set classes {}
+  set nets [list $net]
+  set seen [dict create [$net getName] 1]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set current [lindex $nets $index]
+    if {[llength [$current getBTerms]]} {
+      dict set classes ports 1
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[$master getType] eq "BLOCK"} {
+        if {[$master getName] eq $::env(PARTITION)} {
+          dict set classes [expr {[string match scan_in* $pin] ? "scan" : "partition"}] 1
+        } else {
+          dict set classes sram 1
+        }
+      } elseif {![$master isSequential]} {
+        foreach output [$inst getITerms] {
+          set next [$output getNet]
+          if {[$output isOutputSignal] && $next ne "NULL" && ![dict exists $seen [$next getName]]} {
+            dict set seen [$next getName] 1
+            lappend nets $next
+          }
+        }
+      } elseif {$pin eq "SCD"} {
+        dict set classes scan 1
+      } elseif {[string match *gcp* [$master getName]]} {
+        dict set classes gate 1
+      } else {
+        dict set classes functional 1
+      }
+    }
+  }
+  return [dict keys $classes]
+}
+set endpoint_labels {
+  scan       {scan shift paths}
+  sram       {SRAM inputs}
+  partition  {partition inputs}
+  ports      {output ports}
+  gate       {clock gate enables}
+  functional {functional paths}
+  mixed      {mixed}
+  none       {no endpoint}
+}
+foreach {class label} $endpoint_labels {
+  dict set hold_count $class 0
+  dict set hold_area $class 0.0
+  dict set hold_pins $class {}
+}
+dict for {name class} $classes {
+  if {$class ne "CORE" || [dict exists $earlier_masters $name] || [kind_of $name] ne "hold"} {
+    continue
+  }
+  set inst [$block findInst $name]
+  set output [lindex [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
+  set found [expr {[$output getNet] eq "NULL" ? {} : [endpoint_classes [$output getNet]]}]
+  set endpoint [expr {[llength $found] == 0 ? "none" : [llength $found] > 1 ? "mixed" : [lindex $found 0]}]
+  dict incr hold_count $endpoint
+  dict set hold_area $endpoint [expr {[dict get $hold_area $endpoint] + [dict get $areas $name]}]
+}
+puts $result "hold buffers added, by the class of the endpoints they delay"
+puts $result [format "%-32s %8s %12s %8s" class buffers um2 "%"]
+foreach {class label} $endpoint_labels {
+  puts $result [format "%-32s %8d %12.0f %8.2f" $label [dict get $hold_count $class] [dict get $hold_area $class] \
+    [percent [dict get $hold_area $class]]]
+}
+puts $result ""
 puts $result "names of each kind:"
 foreach {kind label pattern} $kinds {
   puts $result [format "  %-30s %s" $label $pattern]
