@@ -1394,6 +1394,25 @@ module langholm_cmp_tb;
     send_new(44, 200, 0);
     drain();
     check_counters(40, 47);
+
+    // counters read during the clearing sweep
+    note("counters of the last rows read while the sweep after rst_n clears them");
+    send_new(254, 300, 0);
+    send_new(255, 300, 0);
+    drain();
+    check_counters(254, 255);
+    core_reset(period_ns * 0.4);
+    for (int channel = 255; channel >= 254; channel--) begin
+      if (channel == 255 && core_release_edges >= COUNTER_CLEAR_CYCLES) begin
+        error($sformatf("the first counter read starts %0d cycles after rst_n rose, after the sweep", core_release_edges));
+      end
+      register_expect(REGISTER_INPUT_COUNT + 12'(4 * channel), 32'd0, $sformatf("INPUT_COUNT of channel %0d read in the sweep", channel));
+      register_expect(REGISTER_OUTPUT_COUNT + 12'(4 * channel), 32'd0, $sformatf("OUTPUT_COUNT of channel %0d read in the sweep", channel));
+    end
+    start_engine();
+    send_new(255, 100, 0);
+    drain();
+    check_counters(254, 255);
   endtask
 
   // rst_n in each cycle of a context burst

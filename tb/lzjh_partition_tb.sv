@@ -552,6 +552,35 @@ module lzjh_partition_tb;
       end
       expect_output(lane, expected[lane], packets[lane], $sformatf("round %0d", round));
     end
+
+    // With test_mode at 1 and scan_en at 0, as in a scan capture cycle, every
+    // clock gate passes the clock, so no register of the load path holds a word
+    // between transfers. A shadow step then writes its history row and its trie
+    // row from one and the same link value.
+    note("load and unload of the shadow in test mode");
+    test_mode = 1'b1;
+    reset();
+    step(4);
+    words.delete();
+    for (int index = 0; index < CONTEXT_WORDS; index++) words.push_back({next_random(), next_random()});
+    command(1'b0, 1'b1, 1'b0);
+    send_load(words);
+    wait_done("load in test mode");
+    unloaded.delete();
+    command(1'b1, 1'b0, 1'b0);
+    wait_done("unload in test mode");
+    if (unloaded.size() != CONTEXT_WORDS) begin
+      error($sformatf("test mode: %0d unload words, %0d expected", unloaded.size(), CONTEXT_WORDS));
+    end else begin
+      for (int j = 0; j < CONTEXT_WORDS / 3; j++) begin
+        if (unloaded[3 * j][31:0] !== unloaded[3 * j + 1][31:0] || unloaded[3 * j + 1][63:32] !== unloaded[3 * j + 2][63:32]) begin
+          error($sformatf("test mode: rows %0d and %0d were not written from one link value: %016x %016x %016x",
+                          2 * j, 2 * j + 1, unloaded[3 * j], unloaded[3 * j + 1], unloaded[3 * j + 2]));
+        end
+      end
+    end
+    test_mode = 1'b0;
+    reset();
   endtask
 
   // sustained traffic

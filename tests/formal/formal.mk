@@ -1,10 +1,12 @@
 FORMAL_BUILD := $(BUILD)/formal
 SBY ?= sby
-MUTANT_PROOFS := m1 m3 m9
+MUTANT_PROOFS := m1 m3 m9 top9 top15
 MUTANT_TASKS := prove planted cover
 MUTANT_RTL_m1 := lzjh_pkg.sv lzjh_trie_search.sv
 MUTANT_RTL_m3 := lzjh_pkg.sv lzjh_trie_search.sv lzjh_match_extend.sv
 MUTANT_RTL_m9 := clock_gate.sv lzjh_slot.sv
+MUTANT_RTL_top9 := cmp_counter_bank.sv cmp_byte_counters.sv
+MUTANT_RTL_top15 := lzjh_pkg.sv cmp_scheduler.sv cmp_context_mover.sv
 MUTANT_RESULTS := $(foreach proof,$(MUTANT_PROOFS),$(foreach task,$(MUTANT_TASKS),$(FORMAL_BUILD)/$(proof)/$(task).result))
 
 # proof folders
@@ -38,10 +40,12 @@ $(MUTANT_RESULTS): $(FORMAL_BUILD)/%.result: mutant-prepare
 	  if [ "$$outcome" = $$required ]; then verdict="as required"; else verdict="MISMATCH, $$required required"; fi; \
 	  echo "$(*D) $(*F): $$outcome, $$verdict, $$seconds s" > $@
 
-# proofs that the partition's mutants 1, 3 and 9 change nothing that the partition uses
+# proofs that the partition's mutants 1, 3 and 9 and the top's mutants 9 and 15 change nothing
+# that their level uses
 #
 # A proof counts only when its prove task passes, its planted fault fails and its cover is
-# reached. The nine tasks take a few seconds each.
+# reached. Each task takes a few seconds, except the cover of top9, which has to pass the 256
+# cycles of the byte counters' clearing sweep and takes about a minute.
 .PHONY: mutant-proofs
 mutant-proofs: $(MUTANT_RESULTS)
 	cat $^

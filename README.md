@@ -104,7 +104,7 @@ project's sign-off. `build/` may be a folder or a link to a cache folder.
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make synth`, `make place`, `make route`, `make final` | the flow stages of both levels |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, constraints) in build/views |
-| `make mutant-proofs` | proofs that three of the partition's mutants change no used value |
+| `make mutant-proofs` | proofs that mutants 1, 3 and 9 of the partition and mutants 9 and 15 of the top change no used value |
 | `make bench-accounting` | the bench with each lane's lost cycles by cause |
 | `make area-breakdown` | cell area added after placement, by kind |
 | `make signoff` | both levels to GDS, the hand-off views, the whole sign-off of each, and the project's own checks (outside CI) |
