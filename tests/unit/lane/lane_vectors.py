@@ -115,10 +115,12 @@ class Writer:
         self.bytes_total = 0
 
     def context(self, encoder):
-        for word in encoder.context_words()[:lzjh.HISTORY_WORDS]:
+        # slot rows from the interleaved context
+        words = encoder.context_words()
+        for word in words[1::3]:
             self.stream.write("%08x\n%08x\n" % (word & 0xFFFFFFFF, word >> 32))
-        for row in encoder.context_words()[lzjh.HISTORY_WORDS:]:
-            self.stream.write("%016x\n" % row)
+        for row in range(lzjh.TRIE_ROWS):
+            self.stream.write("%016x\n" % words[3 * (row // 2) + 2 * (row % 2)])
 
     def bind(self, channel, encoder=None):
         if channel not in self.encoders:
