@@ -81,10 +81,12 @@ ci: lint model-test signoff-function place final check-slack signoff-early check
 # 1.2 V)
 .PHONY: doc-ir-maps
 doc-ir-maps:
-	$(PYTHON) scripts/ir_map.py --supply 1.2 --die 1311.36 1031.52 --output doc/lzjh_partition_ir.png \
-	  --vdd $(BUILD)/signoff/lzjh_partition/ir/VDD.voltage.csv --vss $(BUILD)/signoff/lzjh_partition/ir/VSS.voltage.csv
-	$(PYTHON) scripts/ir_map.py --supply 1.2 --die 3144.96 3144.96 --output doc/langholm_cmp_ir.png \
-	  --vdd $(BUILD)/signoff/langholm_cmp/ir/VDD.voltage.csv --vss $(BUILD)/signoff/langholm_cmp/ir/VSS.voltage.csv
+	for level in $(LEVELS); do \
+	  outline=$$(grep -h '^export DIE_AREA' flow/$$level/config.mk | cut -d= -f2 | cut -d' ' -f4,5); \
+	  test -n "$$outline" || exit 1; \
+	  $(PYTHON) scripts/ir_map.py --supply 1.2 --die $$outline --output doc/$${level}_ir.png \
+	    --vdd $(BUILD)/signoff/$$level/ir/VDD.voltage.csv --vss $(BUILD)/signoff/$$level/ir/VSS.voltage.csv || exit 1; \
+	done
 
 # committed pictures of the routed levels, reduced from the flow's
 .PHONY: doc-pictures

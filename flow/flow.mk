@@ -13,9 +13,10 @@ SRAM_GDS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 SRAM_SLOW_LIBS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 STDCELL_SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-# the scripts that a level's layout stages run: those that its settings name, and those that they source
+# the scripts that a level's layout stages run: those that its settings name, and those that they
+# source, to three levels (the top's clock-tree hook sources the common one, which sources three more)
 SCRIPT_REFERENCES = $(sort $(patsubst %,flow/scripts/%,$(notdir $(shell grep -ho '[a-z_]*\.tcl' $(1)))))
-FLOW_SCRIPTS_OF = $(call SCRIPT_REFERENCES,$(call SCRIPT_REFERENCES,flow/$(1)/config.mk) flow/$(1)/config.mk)
+FLOW_SCRIPTS_OF = $(call SCRIPT_REFERENCES,$(call SCRIPT_REFERENCES,$(call SCRIPT_REFERENCES,flow/$(1)/config.mk) flow/$(1)/config.mk) flow/$(1)/config.mk)
 # a layout stage's inputs beside its database: settings, both modes' constraints and the scripts
 FLOW_STAGE_INPUTS = flow/$(1)/config.mk constraints/$(1)/func.sdc constraints/$(1)/shift.sdc $(LAYOUT_HOOKS) $(call FLOW_SCRIPTS_OF,$(1))
 
@@ -240,6 +241,28 @@ check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
 $(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%: $(FLOW_BUILD)/%/place.def
 	LEVEL=$* DEF=$(abspath $<) CONFIG=flow/$*/config.mk LEFS="$(CHECK_LEFS) $(CHECK_LEFS_$*)" PENDING=signoff/pending \
 	$(PNR_SCRIPT) scripts/check_floorplan.tcl
+
+# The check must fail the placed level on an outline a quarter larger or a tenth smaller, for its
+# utilization. The placed DEF is read as it stands and never rebuilt from here.
+FLOORPLAN_BAD_FACTORS := 1.25 0.9
+.PHONY: check-floorplan-bad
+check-floorplan-bad:
+	for level in $(LEVELS); do \
+	  def=$(abspath $(FLOW_BUILD))/$$level/place.def; \
+	  test -f $$def || { echo "FAIL $$level: no DEF $$def"; exit 1; }; \
+	  mkdir -p $(FLOW_BUILD)/$$level/floorplan_bad; \
+	  lefs="$(CHECK_LEFS)"; \
+	  if [ $$level = langholm_cmp ]; then lefs="$$lefs $(CHECK_LEFS_langholm_cmp)"; fi; \
+	  for factor in $(FLOORPLAN_BAD_FACTORS); do \
+	    bad=$(abspath $(FLOW_BUILD))/$$level/floorplan_bad/outline_$$factor; \
+	    LEFS="$$lefs" DEF=$$def FACTOR=$$factor OUT=$$bad.def $(PNR_SCRIPT) tests/cases/floorplan/bad_outline.tcl > $$bad.plant.log 2>&1 || exit 1; \
+	    status=0; \
+	    LEVEL=$$level DEF=$$bad.def CONFIG=flow/$$level/config.mk PENDING=/dev/null LEFS="$$lefs" \
+	      $(PNR_SCRIPT) scripts/check_floorplan.tcl > $$bad.log 2>&1 || status=$$?; \
+	    echo "$$level outline x $$factor: $$(grep -h '^outline' $$bad.plant.log), $$(grep -h '^utilization' $$bad.log), exit $$status"; \
+	    test $$status -ne 0 && grep -q '^FAIL utilization' $$bad.log || exit 1; \
+	  done; \
+	done
 
 # equivalence of the routed netlist of each level with the RTL
 #

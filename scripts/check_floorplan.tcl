@@ -164,9 +164,15 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $region_area}]
-puts [format "utilization %.1f%% over %.0f um2" $utilization [expr {$region_area / $dbu / $dbu}]]
-if {$utilization > 66.0 || $utilization < 58.0} {
-  fail utilization [format "utilization %.1f%% is off the target of 62%% by more than four points" $utilization]
+# The target of 62% is read on the routed layout. Placement reads lower by what hold, timing and
+# clock-tree repairs add later, as measured on the routed levels (6.4 points on run p20, 7.7 on
+# t35k), and a placed level more than four points off 62% less that growth has an outline that is
+# grossly wrong.
+set growth [dict get {lzjh_partition 6.4 langholm_cmp 7.7} $level]
+set placed_target [expr {62.0 - $growth}]
+puts [format "utilization %.1f%% over %.0f um2, placed target %.1f%%" $utilization [expr {$region_area / $dbu / $dbu}] $placed_target]
+if {abs($utilization - $placed_target) > 4.0} {
+  fail utilization [format "utilization %.1f%% is off the placed target of %.1f%% by more than four points" $utilization $placed_target]
 }
 
 # pin sides

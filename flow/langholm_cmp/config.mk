@@ -13,10 +13,10 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # floorplan
-# The die is the square of side S = 3q + 2c, 234 x 13.44 um, derived in the specification's
-# floorplan section; the cipher engine takes its northeast quarter.
-export DIE_AREA = 0 0 3144.96 3144.96
-export CORE_AREA = 0 0 3144.96 3144.96
+# The die is the square of side S = 3q + 2c, 255 x 13.44 um, sized in the specification's outline
+# section; the cipher engine takes its northeast quarter.
+export DIE_AREA = 0 0 3427.20 3427.20
+export CORE_AREA = 0 0 3427.20 3427.20
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export LOAD_ADDITIONAL_FILES = 0
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
@@ -47,7 +47,10 @@ export TNS_END_PERCENT = 100
 # 0.56 um lets a trunk drop onto a buffer's pin only where three tracks are free. Elsewhere it
 # jogged on Metal2 and Metal3 (40 pieces on run t32, 6 on the same placement with the rule on the
 # root alone).
-export CTS_ARGS = -max_skew 0.3 -apply_ndr root_only
+# The skew bound is 0.2 ns: at S = 3427.2 um with 0.3 ns the scheduler's worst paths launched 0.6 ns
+# after their registers' clock and missed sign-off setup by 0.036 ns; 0.45 ns and 0.1 ns missed by
+# 0.094 ns and 0.122 ns, and 0.2 ns met with 0.045 ns (runs t35h to t35k).
+export CTS_ARGS = -max_skew 0.2 -apply_ndr root_only
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/placing.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export KEEP_REGISTER_PLACES = 1
@@ -86,8 +89,11 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_route.tcl
 export ROUTED_SETUP_MARGIN = 0.2
 export ROUTED_HOLD_MARGIN = 0.05
 # ECO rounds on sign-off's reading after the routed repair: the top's last misses were 0.258 ns
-# over 707 endpoints (run t14); the margin covers the 12% more wire capacitance that sign-off reads.
-export ECO_SETUP_MARGIN = 0.35
+# over 707 endpoints (run t14). Read at nominal wire capacitance with a margin of 0.35 ns, the
+# rounds ended at +0.279 ns on scheduler paths that sign-off read at -0.034 ns (S = 3427.2 um), about
+# 5.5% of their delay; late data are now read 6% slower there, with a margin of 0.1 ns.
+export ECO_SETUP_MARGIN = 0.1
+export ECO_LATE = 1.06
 # A last routed round of hold repair in shift mode, for the register port and the raw resets, is
 # left out: it took 20 minutes and left shift-mode hold at -0.056 ns (run t11).
 export SHIFT_HOLD_REPAIR = 0

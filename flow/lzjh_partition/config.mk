@@ -13,11 +13,12 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # floorplan
-# The outline is 683 x 1.92 um by 614 x 1.68 um, derived in the specification's floorplan section.
+# The outline is 747 x 1.92 um by 670 x 1.68 um, sized in the specification's outline section for
+# 62% routed utilization.
 # The rows keep two sites from the east and west edges and four tracks from the south and north
 # edges, so that no rail reaches the outline.
-export DIE_AREA = 0 0 1311.36 1031.52
-export CORE_AREA = 0.96 1.68 1310.40 1029.84
+export DIE_AREA = 0 0 1434.24 1125.60
+export CORE_AREA = 0.96 1.68 1433.28 1123.92
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export LOAD_ADDITIONAL_FILES = 0
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/partition_pins.tcl
@@ -67,6 +68,7 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_route.tcl
 export ROUTED_SETUP_MARGIN = 0.2
 export ROUTED_HOLD_MARGIN = 0.05
 export ECO_SETUP_MARGIN =
+export ECO_LATE = 1
 export SHIFT_HOLD_REPAIR = 0
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 

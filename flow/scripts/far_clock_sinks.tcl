@@ -5,9 +5,10 @@
 # typical corner against 150. A register clock pin further than FAR_CLOCK_REACH um from its leaf
 # buffer moves to the nearest leaf buffer of the same clock root within FAR_CLOCK_MOVE um that
 # drives fewer than the library's fanout limit of 8. Where there is none, the sinks left get a
-# buffer of their own beside them, driven from their leaf net. That buffer puts them a stage
-# deeper: in run t28 the 15 such buffers made the latest sinks of the tree, and in run t30 a scan
-# path into one of them kept 1.3 ps of hold at the fast corner.
+# buffer of their own beside them, driven from the net that drives their leaf buffer, so that they
+# stay at the leaf's depth. Driven from the leaf net, such a buffer put them a stage deeper: in run
+# t28 the 15 such buffers made the latest sinks of the tree, and at S = 3427.2 um one of them
+# launched the top's worst path 0.21 ns late.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {$::env(FAR_CLOCK_REACH) * $dbu}]
@@ -49,9 +50,12 @@ proc far_clock_loads {net} {
 }
 
 # leaf buffers: name, output net, place, clock root
+#
+# The tree builder may end a branch with an inverter (at S = 3427.2 um). Its sinks stay, and no
+# sink moves to it, since that would invert the sink's clock.
 set leaves {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_* [$inst getName]]} {
+  if {![string match clkbuf_leaf_* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
     continue
   }
   set net [[$inst findITerm X] getNet]
@@ -111,7 +115,7 @@ foreach leaf $leaves {
   set buffer [odb::dbInst_create $block $master $name]
   set far_net [odb::dbNet_create $block "${name}_net"]
   $far_net setSigType CLOCK
-  [$buffer findITerm A] connect $net
+  [$buffer findITerm A] connect [[$inst findITerm A] getNet]
   [$buffer findITerm X] connect $far_net
   set sum_x 0
   set sum_y 0

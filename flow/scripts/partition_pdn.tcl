@@ -15,6 +15,17 @@ set dbu [$block getDbUnitsPerMicron]
 set width [expr {[[$block getDieArea] dx] / double($dbu)}]
 set height [expr {[[$block getDieArea] dy] / double($dbu)}]
 
+# row pieces between the north row's SRAMs
+#
+# The 9.6 um gap keeps a piece of each row 4.8 um long, whose rail reaches the grid only where a
+# Metal4 strap happens to fall into the gap. At the 1434.24 x 1125.6 um outline none did, and hold
+# buffers placed there had no supply. Pieces shorter than 10 um are removed.
+foreach row [$block getRows] {
+  if {[[$row getBBox] dx] < round(10.0 * $dbu)} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # core grid
 #
 # A stack of vias from a rail straight to TopMetal1 would put its Metal5 pad on reserved tracks, so

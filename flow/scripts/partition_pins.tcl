@@ -55,3 +55,13 @@ if {$clock_track eq ""} {
 }
 place_pin -pin_name core_clk -layer Metal5 -location [list $width [expr {$clock_track * 0.42}]] \
   -pin_size {0.96 0.2} -force_to_die_boundary
+
+# The placement step places unfixed pins a second time, and at the 1434.24 x 1125.6 um outline it
+# could not fit a 64-pin group into the region. The pins are fixed where they are placed here.
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    if {[$bpin getPlacementStatus] ne "NONE"} {
+      $bpin setPlacementStatus FIRM
+    }
+  }
+}

@@ -13,11 +13,14 @@ repair_extracted $::env(RCX_RULES) $::env(ROUTED_SETUP_MARGIN) $::env(ROUTED_HOL
 # ECO rounds on sign-off's reading
 #
 # The rounds above end where the aim's margins can no longer be won. Read by the cells' tables
-# alone, as sign-off reads slack, the last misses are repaired with a margin for sign-off's larger
-# wire capacitance at the slow corner.
+# alone, as sign-off reads slack, the last misses are repaired with a margin, and late data are
+# read ECO_LATE times slower for the wire capacitance that sign-off reads at the slow corner. These
+# rounds go on where the area they add stops paying, and take the extra rounds for faster layers,
+# closing misses and clocks.
 if {$::env(ECO_SETUP_MARGIN) ne ""} {
-  aim_at_signoff tables
-  repair_extracted $::env(RCX_RULES) $::env(ECO_SETUP_MARGIN) $::env(ROUTED_HOLD_MARGIN)
+  aim_at_signoff tables $::env(ECO_LATE)
+  repair_last_ends
+  repair_extracted $::env(RCX_RULES) $::env(ECO_SETUP_MARGIN) $::env(ROUTED_HOLD_MARGIN) last
 }
 if {$::env(SHIFT_HOLD_REPAIR)} {
   source $::env(FLOW_SCRIPTS)/shift_hold.tcl

@@ -1,8 +1,9 @@
 # supply straps off the reserved Metal4 and Metal5 lines
 #
 # Beside an SRAM row or a keep-out the grid generator moves a core strap sideways onto a reserved
-# line. Such a piece, with the vias on it, is moved to the nearest place midway between two
-# reserved lines; the rails and straps that it joins still cross it there.
+# line. Such a piece, with the vias and via-stack pads on it, is moved to the nearest place midway
+# between two reserved lines; the rails and straps that it joins still cross it there. Pads left
+# behind were cut off from the grid (S = 3427.2 um).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set moved 0
@@ -32,6 +33,22 @@ foreach {layer_name pitch} {Metal4 1.92 Metal5 1.68} {
         }
         set dx [expr {$vertical ? $shift : 0}]
         set dy [expr {$vertical ? 0 : $shift}]
+        # the fill pads of the via stacks move with their vias
+        set pads {}
+        foreach sbox [$swire getWires] {
+          if {![$sbox isVia] && [$sbox getWireShapeType] eq "DRCFILL" && [$sbox getTechLayer] ne [$piece getTechLayer]} {
+            set pad_x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+            set pad_y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+            if {$pad_x >= $x1 && $pad_x <= $x2 && $pad_y >= $y1 && $pad_y <= $y2} {
+              lappend pads [list [$sbox getTechLayer] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+              odb::dbSBox_destroy $sbox
+            }
+          }
+        }
+        foreach pad $pads {
+          lassign $pad pad_layer px1 py1 px2 py2
+          odb::dbSBox_create $swire $pad_layer [expr {$px1 + $dx}] [expr {$py1 + $dy}] [expr {$px2 + $dx}] [expr {$py2 + $dy}] DRCFILL
+        }
         set vias {}
         foreach sbox [$swire getWires] {
           if {![$sbox isVia]} {

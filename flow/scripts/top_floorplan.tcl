@@ -81,11 +81,13 @@ dict for {name place} $places {
 # channels of the west column
 #
 # Cells in a channel would send their wires out through its mouth, which the ingress wires need.
-# The lowest channel keeps cells only within 200 um of the west edge, for the ingress port
-# buffers; the upper channel keeps none.
+# The lowest channel keeps cells only within 300 um of the west edge, for the ingress port
+# buffers; the upper channel keeps none. Within 200 um, the rows that the partitions' halos leave
+# at S = 3427.2 um held only 149 of the 168 delay cells and strong buffers, and the others were
+# legalized next to the registers, 1.5 mm away.
 set lower [expr {$q}]
 set upper [expr {2.0 * $q + $channel_y}]
-odb::dbBlockage_create $block [dbu 200.0] [dbu $lower] [dbu $p] [dbu [expr {$lower + $channel_y}]]
+odb::dbBlockage_create $block [dbu 300.0] [dbu $lower] [dbu $p] [dbu [expr {$lower + $channel_y}]]
 odb::dbBlockage_create $block 0 [dbu $upper] [dbu $p] [dbu [expr {$upper + $channel_y}]]
 
 # the rows under the south-edge and ingress pins, whose Metal2 pins would shut in cell pins there
@@ -94,20 +96,30 @@ odb::dbBlockage_create $block 0 [dbu $lower] [dbu 3.84] [dbu [expr {$lower + $ch
 
 # SRAMs
 #
-# The egress buffer and the output counter lie under the cipher keep-out, pins down, east of the
-# egress pins; the descriptor table lies at the east end of the inner band above u_partition3,
-# pins up, with the input counter west of it; the south block between u_partition2 and
-# u_partition3 holds no SRAM, since one there would stand in the way of the south-edge pins' wires
-# or of the block's exit to the inner band. Rows start on multiples of 1.68 um for the Metal5 straps.
-set band_top [expr {$half - 12.0}]
-set north_y [expr {1.68 * floor(($band_top - 118.78) / 1.68)}]
+# The output counter and the egress buffer lie under the cipher keep-out, pins down, east of the
+# egress pins; the descriptor table and the input counter lie above u_partition3, pins up. Both
+# rows start 61.44 um east of u_partition3's west edge, where the scheduler, the counters and the
+# egress unit sit, so that a larger die does not carry them away from their logic. The descriptor
+# table is the west one of its row: its address and enable pins sit at its middle, and its paths
+# from the scheduler in the south block are the top's longest (-0.196 ns routed with the input
+# counter west of it at S = 3427.2 um, where the counters kept 0.6 ns). The south block
+# between u_partition2 and u_partition3 holds no SRAM, since one there would stand in the way of
+# the south-edge pins' wires or of the block's exit to the inner band. Rows start on multiples of
+# 1.68 um for the Metal5 straps.
+#
+# The north row rises until its 5 um halo covers the highest cell row below the keep-out. A row
+# left between them at S = 3427.2 um got a Metal4 strap too short for a via, and the via stacks
+# from its rail were left unconnected.
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set last_row_top [expr {$row_height * (ceil($half / $row_height - 1e-6) - 1)}]
+set north_y [expr {1.68 * ceil(($last_row_top + 0.3 - 5.0 - 118.78) / 1.68)}]
 set south_y [expr {1.68 * ceil(($q + 20.0) / 1.68)}]
-set east_x [expr {0.48 * round(($side - 20.0 - 784.48) / 0.48)}]
+set west_x [expr {0.48 * round(($side - $p + 61.44) / 0.48)}]
 set sram_places [dict create \
-  u_egress.u_buffer.u_macro [list $east_x $north_y R0] \
-  u_byte_counters.u_output_count.u_macro [list [expr {$east_x - 28.8 - 416.64}] $north_y R0] \
-  u_scheduler.u_descriptor.u_macro [list $east_x $south_y MX] \
-  u_byte_counters.u_input_count.u_macro [list [expr {$east_x - 28.8 - 416.64}] $south_y MX]]
+  u_egress.u_buffer.u_macro [list [expr {$west_x + 416.64 + 28.8}] $north_y R0] \
+  u_byte_counters.u_output_count.u_macro [list $west_x $north_y R0] \
+  u_scheduler.u_descriptor.u_macro [list $west_x $south_y MX] \
+  u_byte_counters.u_input_count.u_macro [list [expr {$west_x + 784.48 + 28.8}] $south_y MX]]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK" || [[$inst getMaster] getName] eq "lzjh_partition"} {
     continue

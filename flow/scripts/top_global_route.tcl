@@ -1,5 +1,6 @@
-# top before global routing: the ingress port wires, diodes at the partitions' inputs, then the
-# routing layers
+# top before global routing: the ingress port wires, diodes at the partitions' inputs, the scan
+# input wires, then the routing layers
 source $::env(FLOW_SCRIPTS)/ingress_wires.tcl
 source $::env(FLOW_SCRIPTS)/partition_diodes.tcl
+source $::env(FLOW_SCRIPTS)/scan_wires.tcl
 source $::env(FLOW_SCRIPTS)/route_layers.tcl
