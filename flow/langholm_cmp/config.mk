@@ -49,7 +49,8 @@ export TNS_END_PERCENT = 100
 # root alone).
 # The skew bound is 0.2 ns: at S = 3427.2 um with 0.3 ns the scheduler's worst paths launched 0.6 ns
 # after their registers' clock and missed sign-off setup by 0.036 ns; 0.45 ns and 0.1 ns missed by
-# 0.094 ns and 0.122 ns, and 0.2 ns met with 0.045 ns (runs t35h to t35k).
+# 0.094 ns and 0.122 ns, and 0.2 ns met with 0.045 ns (runs t35h to t35k, before far sinks kept to
+# leaves of their own leaf's arrival).
 export CTS_ARGS = -max_skew 0.2 -apply_ndr root_only
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/placing.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

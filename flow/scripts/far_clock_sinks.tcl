@@ -4,7 +4,9 @@
 # registers hung 136 um from their leaf buffer, and their clock pins saw 218 ps of slew at the
 # typical corner against 150. A register clock pin further than FAR_CLOCK_REACH um from its leaf
 # buffer moves to the nearest leaf buffer of the same clock root within FAR_CLOCK_MOVE um that
-# drives fewer than the library's fanout limit of 8. Where there is none, the sinks left get a
+# drives fewer than the library's fanout limit of 8 and whose clock arrives within 0.1 ns of its
+# own leaf's. Without that bound, at S = 3427.2 um three sinks moved to a leaf 0.6 ns early, and
+# the flat skew read 0.799 ns against 0.7. Where there is none, the sinks left get a
 # buffer of their own beside them, driven from the net that drives their leaf buffer, so that they
 # stay at the leaf's depth. Driven from the leaf net, such a buffer put them a stage deeper: in run
 # t28 the 15 such buffers made the latest sinks of the tree, and at S = 3427.2 um one of them
@@ -49,10 +51,11 @@ proc far_clock_loads {net} {
   return $loads
 }
 
-# leaf buffers: name, output net, place, clock root
+# leaf buffers: name, output net, place, clock root, late arrival at the slow corner
 #
 # The tree builder may end a branch with an inverter (at S = 3427.2 um). Its sinks stay, and no
 # sink moves to it, since that would invert the sink's clock.
+estimate_parasitics -placement
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_leaf_* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
@@ -63,13 +66,17 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [$inst getLocation] x y
-  lappend leaves [list $inst $net $x $y [far_clock_root $inst]]
+  set arrival [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+    error "no clock arrival at [$inst getName]"
+  }
+  lappend leaves [list $inst $net $x $y [far_clock_root $inst] $arrival]
 }
 
 set moved 0
 set buffered 0
 foreach leaf $leaves {
-  lassign $leaf inst net x y root
+  lassign $leaf inst net x y root arrival
   set far {}
   foreach iterm [$net getITerms] {
     if {[$iterm getInst] eq $inst || [$iterm getIoType] ne "INPUT"} {
@@ -87,8 +94,9 @@ foreach leaf $leaves {
     set best_distance $move_reach
     if {[[[$iterm getInst] getMaster] isSequential]} {
       foreach other $leaves {
-        lassign $other other_inst other_net other_x other_y other_root
-        if {$other_inst eq $inst || $other_root ne $root || [far_clock_loads $other_net] >= $fanout_limit} {
+        lassign $other other_inst other_net other_x other_y other_root other_arrival
+        if {$other_inst eq $inst || $other_root ne $root || [far_clock_loads $other_net] >= $fanout_limit ||
+            abs($other_arrival - $arrival) > 0.1} {
           continue
         }
         set distance [expr {abs([$box xCenter] - $other_x) + abs([$box yCenter] - $other_y)}]
