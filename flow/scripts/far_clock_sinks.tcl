@@ -7,11 +7,9 @@
 # drives fewer than the library's fanout limit of 8 and whose clock arrives within 0.1 ns of its
 # own leaf's. Without that bound, at S = 3427.2 um three sinks moved to a leaf 0.6 ns early, and
 # the flat skew read 0.799 ns against 0.7. Where there is none, the sinks left get a buffer of
-# their own beside them, driven from the net that drives their leaf buffer, so that they stay at
-# the leaf's depth, or from the leaf net where that driver already has eight loads. Driven from
-# the leaf net, such a buffer puts them a stage deeper: in run t28 the 15 such buffers made the
-# latest sinks of the tree, and at S = 3427.2 um one of them launched the top's worst path 0.21 ns
-# late.
+# their own beside them, driven from their leaf net, which puts them a stage deeper: in run t28
+# the 15 such buffers made the latest sinks of the tree. Hung from the leaf's driver instead, at
+# S = 3427.2 um such a buffer gave that driver nine loads against the limit of 8.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {$::env(FAR_CLOCK_REACH) * $dbu}]
@@ -124,11 +122,7 @@ foreach leaf $leaves {
   set buffer [odb::dbInst_create $block $master $name]
   set far_net [odb::dbNet_create $block "${name}_net"]
   $far_net setSigType CLOCK
-  set parent_net [[$inst findITerm A] getNet]
-  if {[far_clock_loads $parent_net] >= $fanout_limit} {
-    set parent_net $net
-  }
-  [$buffer findITerm A] connect $parent_net
+  [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $far_net
   set sum_x 0
   set sum_y 0
