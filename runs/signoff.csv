@@ -6,29 +6,29 @@ langholm_cmp,bench_flush_latency_cycles,31
 langholm_cmp,bench_incompressible_bytes_per_kcycle,3181
 langholm_cmp,bench_incompressible_egress_bytes_per_kcycle,3549
 langholm_cmp,bench_ingress_bytes_per_kcycle,4070
-langholm_cmp,cell_area_um2,1.14276e+06
-langholm_cmp,core_area_um2,9.89077e+06
-langholm_cmp,die_area_um2,9.89077e+06
+langholm_cmp,cell_area_um2,1.15693e+06
+langholm_cmp,core_area_um2,1.17241e+07
+langholm_cmp,die_area_um2,1.17457e+07
 langholm_cmp,excepted_endpoints,10
 langholm_cmp,exceptions,6
-langholm_cmp,hold_slack_ns,0.074441
+langholm_cmp,hold_slack_ns,0.071647
 langholm_cmp,max_delays_ns,13.333
 langholm_cmp,period_ns,6.666
-langholm_cmp,power_mw,176.924
-langholm_cmp,setup_slack_ns,0.020749
+langholm_cmp,power_mw,178.571
+langholm_cmp,setup_slack_ns,0.146087
 langholm_cmp,synth_cells,45669
 langholm_cmp,timed_endpoints,42353
-langholm_cmp,wire_length_um,4.51343e+06
+langholm_cmp,wire_length_um,4.76782e+06
 lzjh_partition,bench_cycles,59122
-lzjh_partition,cell_area_um2,542397
-lzjh_partition,core_area_um2,1.34136e+06
-lzjh_partition,die_area_um2,1.35269e+06
+lzjh_partition,cell_area_um2,553822
+lzjh_partition,core_area_um2,1.60259e+06
+lzjh_partition,die_area_um2,1.61438e+06
 lzjh_partition,excepted_endpoints,0
 lzjh_partition,exceptions,4
-lzjh_partition,hold_slack_ns,0.023066
+lzjh_partition,hold_slack_ns,0.089748
 lzjh_partition,period_ns,6.667
-lzjh_partition,power_mw,17.3427
-lzjh_partition,setup_slack_ns,0.217023
+lzjh_partition,power_mw,17.8169
+lzjh_partition,setup_slack_ns,0.348003
 lzjh_partition,synth_cells,27290
 lzjh_partition,timed_endpoints,13910
-lzjh_partition,wire_length_um,2.32707e+06
+lzjh_partition,wire_length_um,2.59933e+06
