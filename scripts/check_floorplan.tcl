@@ -165,10 +165,10 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $region_area}]
 # The target of 62% is read on the routed layout. Placement reads lower by what hold, timing and
-# clock-tree repairs add later, as measured on the routed levels (6.4 points on run p20, 7.5 on
+# clock-tree repairs add later, as measured on the routed levels (6.4 points on run p20, 7.4 on
 # t35n), and a placed level more than four points off 62% less that growth has an outline that is
 # grossly wrong.
-set growth [dict get {lzjh_partition 6.4 langholm_cmp 7.5} $level]
+set growth [dict get {lzjh_partition 6.4 langholm_cmp 7.4} $level]
 set placed_target [expr {62.0 - $growth}]
 puts [format "utilization %.1f%% over %.0f um2, placed target %.1f%%" $utilization [expr {$region_area / $dbu / $dbu}] $placed_target]
 if {abs($utilization - $placed_target) > 4.0} {
