@@ -189,3 +189,30 @@ S5     At p = 1.40 and q = 1.10 mm the top region is    The outline is sized fro
        strip of 85 um, and the southwest block joins    q = 1031.52 um, inner strip 261 um. The
        the rest only through a channel.                 southwest block is gone (C8).
 =====  ===============================================  ==============================================  =======================================
+
+Review of the outline change
+----------------------------
+
+A review of the plan's resizing of the outline for 62% routed utilization,
+against the requirements, the plan and the specification's floorplan, gave
+the cases below.
+
+=====  ===============================================  ==============================================  =======================================
+ID     case                                             fix                                             test or run
+=====  ===============================================  ==============================================  =======================================
+R1     No Metal5 pitch of 40 to 80 um divides the       The outline follows utilization and rounding;   top grid built at S = 3427.2 um (run
+       distance between the west column's channels at   the Metal5 straps run at 58.8 um from the       t36); sign-off ``grid`` and ``ir``
+       either candidate outline (677 and 685 x 1.68     lower channel's pair, and the upper channel     (0.28% VDD, 0.25% VSS)
+       um), so the top grid stops with an error and     gets a pair of its own; the TopMetal1 straps
+       the partitions' supply stubs find no strap.      keep clear of the partitions' edges and straps
+R2     The floorplan check fails placed utilization     The placed target is 62% less the growth        floorplan check on the new outline
+       outside 58% to 66%, and on the new outline       measured on the routed levels (6.4 and 7.4      (54.4% and 53.8% placed), and
+       placement reads about 54% to 56%.                points), within four points; ``make             ``make check-floorplan-bad``: outlines
+                                                        utilization`` holds 62% routed                  a quarter larger and a tenth smaller
+                                                                                                        fail
+R3     The top's SRAMs are placed from the die's east   Both rows start 61.44 um east of                top sign-off ``slack`` (run t36); the
+       edge, so the descriptor table's ``A_MEN`` would  ``u_partition3``'s west edge, and the           descriptor table's paths +0.255 ns
+       move about 240 um east of the logic that drives  descriptor table is the west SRAM of its row,   (write) and +0.381 ns (read) by the
+       it (+0.021 ns on run t33).                       nearest the scheduler                           flow's routed reading, outside
+                                                                                                        sign-off's five worst
+=====  ===============================================  ==============================================  =======================================

@@ -12,8 +12,8 @@ floorplan and its derivation in the specification (Langholm-CMP
 specification, section Floorplan).
 
 Unless a run is named, a figure below is a design figure of the floorplan
-and pin scripts, which the routed databases of the release runs p15
-(partition) and t28 (top) keep. The partition's ``core_clk`` pin is on
+and pin scripts, which the routed databases of the release 1.4 runs p22
+(partition) and t36 (top) keep. The partition's ``core_clk`` pin is on
 Metal5, clear of the straps, since run p12.
 
 Outline
@@ -25,14 +25,14 @@ in micrometres.
 =======================================  ==========================================
 item                                     figure
 =======================================  ==========================================
-outline S x S                            3144.96 x 3144.96 (234 x 13.44)
-area of the L                            7,418,080 um2 (three quarters of S x S)
-cipher keep-out                          1572.48 to 3144.96 in x and in y
-partition outline p x q                  1311.36 x 1031.52 (683 x 1.92, 614 x 1.68)
+outline S x S                            3427.20 x 3427.20 (255 x 13.44)
+area of the L                            8,809,275 um2 (three quarters of S x S)
+cipher keep-out                          1713.60 to 3427.20 in x and in y
+partition outline p x q                  1434.24 x 1125.60 (747 x 1.92, 670 x 1.68)
 ``u_partition2``                         lower left corner (0, 0), R0
-``u_partition1``                         lower left corner (0, 1056.72), MX
-``u_partition0``                         lower left corner (0, 2113.44), MX
-``u_partition3``                         lower left corner (1833.60, 0), MY
+``u_partition1``                         lower left corner (0, 1150.80), MX
+``u_partition0``                         lower left corner (0, 2301.60), MX
+``u_partition3``                         lower left corner (1992.96, 0), MY
 channels of the west column              25.2 high
 =======================================  ==========================================
 
@@ -56,16 +56,16 @@ Pins
 ========================================  =====  ====================  =========  ================================
 interface                                 pins   edge                  layer      position
 ========================================  =====  ====================  =========  ================================
-ingress stream (``in_*``)                 84     west edge             Metal3,    y 1032.26 to 1055.98, in the
+ingress stream (``in_*``)                 84     west edge             Metal3,    y 1126.34 to 1150.06, in the
                                                                        Metal5     channel above ``u_partition2``
-egress handshake, last, keep, channel     19     west edge of the      Metal3     y 1581.72 to 1611.96, 1.68 apart
-                                                 keep-out (x 1572.48)
-egress data (``out_data``)                64     south edge of the     Metal2     x 1582.08 to 1703.04, 1.92 apart
-                                                 keep-out (y 1572.48)
-context port (``m_axi_*``)                242    south edge            Metal2     x 1394.30 to 1626.82
-register port (``s_axil_*``)              109    south edge            Metal2     x 1627.58 to 1731.46
-``core_clk``                              1      south edge            Metal2     x 1572.00, the middle
-scan, reset and test                      19     south edge            Metal2     x 1732.22 to 1749.70
+egress handshake, last, keep, channel     19     west edge of the      Metal3     y 1722.84 to 1753.08, 1.68 apart
+                                                 keep-out (x 1713.60)
+egress data (``out_data``)                64     south edge of the     Metal2     x 1723.20 to 1844.16, 1.92 apart
+                                                 keep-out (y 1713.60)
+context port (``m_axi_*``)                242    south edge            Metal2     x 1535.42 to 1767.94
+register port (``s_axil_*``)              109    south edge            Metal2     x 1768.70 to 1872.58
+``core_clk``                              1      south edge            Metal2     x 1713.12, the middle
+scan, reset and test                      19     south edge            Metal2     x 1873.34 to 1890.82
 ========================================  =====  ====================  =========  ================================
 
 The south-edge pins are 0.2 wide and 1.0 deep, one every second Metal2
@@ -90,14 +90,14 @@ top's settings.
 ================================================  =============  =======  ======  ====================
 pins, in order                                    edge           layer    pitch   first pin
 ================================================  =============  =======  ======  ====================
-``out_valid``, ``out_ready``, ``out_last``,       west edge of   Metal3   1.68    y 1581.72, 9.24
+``out_valid``, ``out_ready``, ``out_last``,       west edge of   Metal3   1.68    y 1722.84, 9.24
 ``out_keep[0]`` to ``[7]``,                       the keep-out                    above the corner
 ``out_channel[0]`` to ``[7]``, upward
-``out_data[0]`` to ``[63]``, eastward             south edge of  Metal2   1.92    x 1582.08, 9.6 east
+``out_data[0]`` to ``[63]``, eastward             south edge of  Metal2   1.92    x 1723.20, 9.6 east
                                                   the keep-out                    of the corner
 ================================================  =============  =======  ======  ====================
 
-Byte 0 of the data lies nearest the inner corner (1572.48, 1572.48), and
+Byte 0 of the data lies nearest the inner corner (1713.60, 1713.60), and
 byte 7 farthest from it. Each pitch is four tracks of its layer. Every
 egress pin is 0.2 wide and 1.0 deep on the block's side of the keep-out edge,
 and its end stops 0.3 short of the edge, so that it keeps the Metal2 and
@@ -143,8 +143,10 @@ Each partition's grid is Metal1 rails, Metal4 and Metal5 straps 0.96 wide
 in VDD and VSS pairs every 40.32, centred between two reserved lines, and
 TopMetal1 straps 3.2 wide in pairs every 160.32, mirror-symmetric. The
 partition's supply pins are its TopMetal1 straps. The top's grid repeats the
-pattern in the top region with Metal5 pairs every 62.16, so that each
-channel of the west column holds one VDD and one VSS strap, and every
+pattern in the top region with Metal5 pairs every 58.8 and a pair of its own
+in the upper channel of the west column, so that each channel holds one VDD
+and one VSS strap, and TopMetal1 pairs every 160.32 with a spacing of 58.32
+inside the pair, clear of the partitions' edges and straps. Every
 partition strap end that faces a channel or the top region is joined to the
 nearest top Metal5 strap of its net. Each partition strap is covered by a
 strap of the top and is a supply pin of the top as well, so that the chip
@@ -156,13 +158,13 @@ pins:
 ===========================  ================================================
 item                         figure
 ===========================  ================================================
-top straps                   39 vertical TopMetal1 straps, 3.2 wide, VDD and
-                             VSS alternating every 80.16, the first (VSS) at
-                             x 87.92
-partition straps             16 in each partition (8 VDD, 8 VSS), 3.2 wide,
-                             over the partition's height, 64 in all
+top straps                   42 vertical TopMetal1 straps, 3.2 wide, in
+                             pairs every 160.32 with VDD 58.32 east of VSS,
+                             the first (VSS) at x 81.24
+partition straps             18 in each partition (9 VDD, 9 VSS), 3.2 wide,
+                             over the partition's height, 72 in all
 extent                       the top straps run the full height west of
-                             x 1572.48, and from y 0 to 1570.84 east of it,
+                             x 1713.60, and from y 0 to 1711.96 east of it,
                              below the keep-out
 TopMetal2                    no shape and no obstruction of the block: the
                              chip may route TopMetal2 anywhere over it
@@ -181,9 +183,9 @@ their drops add: 1.5% to the partition and 1.5% to the top.
 ============================  ===========  ======================================
 level                         limit        measured
 ============================  ===========  ======================================
-``lzjh_partition`` (run p15)  1.5%         0.16% (1.87 mV)
-``langholm_cmp`` (run t28)    1.5%         0.33% on VDD (3.90 mV) and 0.25% on
-                                           VSS (3.05 mV), each partition at
+``lzjh_partition`` (run p22)  1.5%         0.11% (1.36 mV on VSS)
+``langholm_cmp`` (run t36)    1.5%         0.28% on VDD (3.41 mV) and 0.25% on
+                                           VSS (3.04 mV), each partition at
                                            24.48 mW
 ============================  ===========  ======================================
 
@@ -391,9 +393,9 @@ the top counts each partition at its figure under the top's workload
 level                                         run       power
 ============================================  ========  ============
 ``lzjh_partition`` (one), top's workload      p10       24.5 mW
-``lzjh_partition`` (one), own traffic run     p15       17.3 mW
-``langholm_cmp``, with four partitions        t28       176.9 mW
+``lzjh_partition`` (one), own traffic run     p22       17.8 mW
+``langholm_cmp``, with four partitions        t36       178.6 mW
 ============================================  ========  ============
 
-Of the top's 176.9 mW, 98.0 mW are the four partitions and the SRAMs
-(macros), 21.3 mW the top's clock network and 51.0 mW its registers.
+Of the top's 178.6 mW, 97.9 mW are the four partitions and the SRAMs
+(macros), 22.8 mW the top's clock network and 51.0 mW its registers.

@@ -512,37 +512,63 @@ region only through that channel.
 Outline
 ~~~~~~~
 
-The partition area P holds its placed cells and SRAMs at 62% utilization,
-and the top region T holds the top's placed cells and four SRAMs at 62%.
-The first outline was sized from synthesized areas and placed at 64.9%
-(partition) and 66.7% (top region), because the layout counts more cell
-area than synthesis and repair adds buffers; the outline below is sized
-from those placed areas, the top's scaled by its placed-to-synthesized
-ratio of 1.212 to the current RTL. The L has three quarters of the square:
+The partition area P and the top region T are sized for 62% utilization
+on the routed layout, counted as the utilization check counts it: cells of
+class CORE and SRAMs over the level's region (the partition's outline, or
+the L less the four partitions). The L has three quarters of the square:
 
 .. math::
 
    \tfrac{3}{4} S^2 = T + 4P, \qquad S = 3q + 2c, \qquad p = P / q
 
+The first outline (S = 3144.96 um) was sized for 62% at placement. Routed,
+it read 71.7% in the partition and 71.0% in the top region on release 1.3,
+because the shadow, the ingress skid buffer and the egress fix came after
+it and because hold, timing and clock-tree cells add 6 to 8 points after
+placement. The outline was then sized from those routed areas, measured
+again, and sized once more:
+
+=====================================  ==================  ==================  ==================
+quantity                               release 1.3         first resizing      this outline
+                                       (p18, t33)          (p19, t34)          (p21, t36)
+=====================================  ==================  ==================  ==================
+S                                      3144.96 um          3386.88 um          3427.2 um
+partition cells and SRAMs, routed      969,974 um2         993,053 um2         981,475 um2
+P                                      1,352,694 um2       1,571,616 um2       1,614,381 um2
+partition, routed                      71.7%               63.2%               60.8%
+top cells and SRAMs, routed            1,424,275 um2       1,431,805 um2       1,439,021 um2
+T                                      2,007,304 um2       2,316,755 um2       2,351,753 um2
+top region, routed                     71.0%               61.8%               61.2%
+=====================================  ==================  ==================  ==================
+
 =====================================  ==================
 quantity                               value
 =====================================  ==================
-partition placed area                  837,496 um2
-P                                      1,350,800 um2
-top placed area                        1,248,625 um2
-T                                      2,013,911 um2
-S                                      3144.96 um (234 x 13.44 um)
-q                                      1031.52 um (614 x 1.68 um)
+S                                      3427.2 um (255 x 13.44 um)
+q                                      1125.6 um (670 x 1.68 um)
 c                                      25.2 um (the channels of the west column)
-p                                      1311.36 um (683 x 1.92 um)
-inner strip S/2 - p                    261.12 um
-south block S - 2p                     522.24 um
+p                                      1434.24 um (747 x 1.92 um)
+die area S x S                         11,745,700 um2
+inner strip S/2 - p                    279.36 um
+south block S - 2p                     558.72 um
 =====================================  ==================
 
-S is rounded up to a multiple of 13.44 um, which is a whole number of
+With q a multiple of 1.68 um and S a multiple of 13.44 um, S = 3q + 2c
+moves in steps of 40.32 um, so S = 3386.88 um and S = 3427.2 um were the
+outlines within the die-area ceiling of the locked limits. At 3386.88 um the partition read 63.2%, because its
+larger outline lengthened the lane-to-SRAM wires and timing repair rebuilt
+more logic. S is a multiple of 13.44 um, which is a whole number of
 four-track steps in both directions (1.92 um in x and 1.68 um in y), so the
 reserved-track pattern lies at the same place in every partition however
 it is mirrored.
+
+Hold buffers are the largest class of the growth at both levels (2.9 points
+in the partition and 2.5 in the top region, ``make area-breakdown``). In the
+partition most of them delay SRAM inputs, whose hold window at the fast
+corner is 0.29 to 0.37 ns against registers on the same clock. Only an
+earlier SRAM clock would remove it, and that would cost the paths that
+write the SRAMs, which are the partition's worst at sign-off, so the outline
+is sized with them.
 
 Partition
 ~~~~~~~~~
@@ -552,7 +578,8 @@ of slots 0 and 1 lie along the partition's south edge, 181.44 um apart,
 with their pins facing north and a 29 um gap between the two SRAMs, and the
 row of slot 2 lies along the north edge from its west end with its pins
 facing south and its two SRAMs 9.6 um apart, the least gap that keeps the
-well spacing rule NW.b1. Both rows next to the lane logic thus face it, and only slot
+well spacing rule NW.b1. That gap holds no cell row, since a row piece
+there reaches the grid only where a Metal4 strap happens to fall into it. Both rows next to the lane logic thus face it, and only slot
 0's buses pass another row. They leave the 62.66 um gap between the south
 rows through the three exits of slot 1's row (41, 29 and 41 um wide). The
 gap holds slot 0's output registers, clock gates and SRAM tie cells alone,
@@ -584,14 +611,23 @@ AXI4-Lite, clock, reset, scan and test pins (371 in all) are on the south
 edge of the south block on Metal2 and Metal4, with ``core_clk`` at its
 middle.
 
-The descriptor table sits at the east end of the inner band, the egress
-buffer and the output counter under the cipher keep-out, pins facing
-south, and the input counter west of the descriptor table. The south block
-holds no SRAM: at its south end one blocked the wires from the south-edge
-pins, and at its north end the block's exit to the inner band. The 20 um
-channel between ``u_partition3`` and the descriptor table and input
-counter, and the gap between those two, hold no cells, because wires from
-cells there could leave only through that gap.
+The top's SRAMs are placed from the logic they serve, not from the die's
+edge. Both rows start 61.44 um east of ``u_partition3``'s west edge. The
+descriptor table and, east of it, the input counter lie 20 um above
+``u_partition3`` with their pins facing north, so that the descriptor
+table's address and enable pins, at its middle, are the nearest to the
+scheduler in the south block. The output counter and, east of it, the
+egress buffer lie under the cipher keep-out with their pins facing south,
+high enough that their halo covers the last cell row below the keep-out.
+The south block holds no SRAM: at its south end one blocked the wires from
+the south-edge pins, and at its north end the block's exit to the inner
+band. The 20 um channel between ``u_partition3`` and the south SRAMs, and
+the gap between those two, hold no cells, because wires from cells there
+could leave only through that gap.
+
+The scan inputs run from the south edge to the partitions north on
+TopMetal1, whose resistance per square is a fifth of Metal5's, and east or
+west on Metal5, since ``scan_in[0]`` runs 2.5 mm to ``u_partition0``.
 
 Reserved tracks and power
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -605,8 +641,13 @@ tracks, a pair every 40.32 um (about 7% of each layer's tracks). The
 TopMetal1 straps are 3.2 um wide, a pair every 160.32 um (about 11% of its
 tracks), mirror-symmetric, and the partition's supply pins are on them. The
 top's grid is Metal4, Metal5 and TopMetal1 in the top region. Its Metal5
-pitch (62.16 um) divides the distance between the two channels of the west
-column, so that each channel holds a VDD and a VSS strap. Each partition
+straps run at a pitch of 58.8 um from a VDD and VSS pair in the lower
+channel of the west column, and the upper channel has a pair of its own,
+since no pitch near 60 um divides the distance between the channels (685 x
+1.68 um). The top's TopMetal1 straps keep the partition's pitch of 160.32
+um with a pair spacing of 58.32 um, which keeps every strap 10 um from the
+partitions' east and west edges and clear of the partitions' straps and
+their stubs. Each partition
 strap end that faces a channel or the top region is carried on by a
 TopMetal1 stub to the nearest top Metal5 strap of its net and joined to it
 there. Each partition strap is also covered by a top strap and is a supply

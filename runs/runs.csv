@@ -72,3 +72,20 @@ t33a,9f7a30e,langholm_cmp,detailed route (trial),,,,2564,54,2007304,,"trial on t
 t33,9ea4100,langholm_cmp,detailed route,0.106,0,0.103,2000,0,2007304,,"rule on the root alone, no cells under the south SRAMs, divider-to-mux trunk restricted, trunk buffers off the straps: trunk pieces 0; main route 42 s; flat setup +0.159 hold +0.109 ns; flat skew 0.425/0.138 ns; utilization 71.0%"
 p18,9ea4100,lzjh_partition,sign-off,0.217,0,0.023,,0,1352694,,release 1.3 run from a clean checkout with -j 6: SIGNOFF PASS (28 checks); layout equal to p16
 t33,9ea4100,langholm_cmp,sign-off,0.021,0,0.074,2000,0,2007304,,"release 1.3 run: SIGNOFF PASS (29 checks); layout equal to t33's detailed route by checksum; trunk pieces 0; 176.9 mW; IR 0.32%; utilization 71.0%"
+p19,2b9c810,lzjh_partition,detailed route (trial),0.355,0,0.125,,0,1571616,42366,"trial on the uncommitted outline S = 3386.88 um (p x q = 1413.12 x 1112.16): utilization 63.2% routed, 55.8% placed; logic rebuilt by timing repair 42,303 um2"
+t34,2b9c810,langholm_cmp,detailed route (trial),0.160,0,0.106,,12,2316755,68032,"trial at S = 3386.88 um on p19: utilization 61.8%; 12 router violations, VDD-VSS shorts on TopMetal1 where the top's straps at 167.04 um crossed the partitions' stubs"
+p20,2b9c810,lzjh_partition,detailed route (trial),0.400,0,0.116,,0,1614381,41307,"trial at 1434.24 x 1125.6 um: utilization 60.8% routed, 54.4% placed; partition pins fixed where the footprint places them, row pieces in the north SRAM gap removed; --only slack setup +0.348 hold +0.090 ns"
+t35c,b3d5476,langholm_cmp,detailed route (trial),-0.675,-25.377,0.060,,0,2351753,,"first routed top at S = 3427.2 um: 17 of the 84 ingress strong buffers legalized next to their registers, 1.5 mm from the pins; in_data[3] -0.675 ns"
+t35d,b3d5476,langholm_cmp,detailed route (trial),-0.196,-8.599,0.106,,0,2351753,70870,"trial at S = 3427.2 um: ingress end 300 um; descriptor A_MEN -0.196 ns (read side -0.045 ns) with the input counter west of it; utilization 62.5%"
+t35f,b3d5476,langholm_cmp,detailed route (trial),-0.095,-1.435,0.092,,0,2351753,68301,"descriptor table west of the input counter: worst path scheduler outgoing_channel to shadow_encoder, launched by a far-sink buffer below its leaf 0.21 ns late; utilization 61.0%"
+t35g,b3d5476,langholm_cmp,detailed route (trial),-0.039,-0.039,0.103,,0,2351753,68664,"descriptor table west of the input counter, far buffers at the leaf's depth: --only slack -0.195 ns at scan_in[0] to u_partition0; utilization 61.1%"
+t35h,b3d5476,langholm_cmp,detailed route (trial),0.012,0,0.096,,0,2351753,,"scan inputs on Metal5 and TopMetal1: --only slack -0.044 ns at scheduler shadow_encoder (capture clock 0.6 ns early); last-round variants -0.034 to -0.042 ns"
+t35i,b3d5476,langholm_cmp,detailed route (trial),-0.055,-0.696,0.090,,0,2351753,,"tree skew bound 0.45 ns: --only slack -0.094 ns"
+t35j,b3d5476,langholm_cmp,detailed route (trial),-0.220,-10.431,0.062,,0,2351753,,"tree skew bound 0.1 ns: --only slack -0.122 ns"
+t35k,02c25dc,langholm_cmp,detailed route (trial),0.061,0,0.103,,0,2351753,68773,"tree skew bound 0.2 ns: --only slack +0.045 ns; utilization 61.4%; clean build then failed flat skew, 0.799 ns, three far sinks moved to a leaf 0.6 ns early"
+t35l,39c880e,langholm_cmp,detailed route (trial),,,,,0,2351753,66137,"far sinks kept to leaves within 0.1 ns of their own: --only slack +0.009 ns, hold +0.054 ns; flat setup +0.210 hold +0.102 ns, flat skew 0.566/0.300 ns; utilization 60.4%"
+p21,39c880e,lzjh_partition,sign-off,0.348,0,0.090,,0,1614381,,"whole sign-off from a clean checkout with --record: SIGNOFF PASS (28 checks); layout equal to p20 by checksum; 17.8 mW"
+t35m,4c24be8,langholm_cmp,detailed route (trial),,,,,0,2351753,,"far-sink buffers from the leaf's driver, or the leaf net where the driver is full: --only slack,electrical setup -0.059 ns, hold +0.001 ns"
+t35n,5685748,langholm_cmp,detailed route (trial),,,,,0,2351753,,"far-sink buffers from the leaf net with the arrival bound: --only slack,electrical setup +0.146 ns, hold +0.072 ns, electrical 19 of 19; flat setup +0.294 hold +0.104 ns, flat skew 0.349/0.157 ns; utilization 61.2%"
+p22,a68b5b1,lzjh_partition,sign-off,0.348,0,0.090,,0,1614381,,"release 1.4 run, signoff run --release: SIGNOFF PASS (29 checks); layout of p20"
+t36,a68b5b1,langholm_cmp,sign-off,0.146,0,0.072,,0,2351753,,"release 1.4 run, signoff run --release: SIGNOFF PASS (30 checks); layout of t35n; 178.6 mW; IR 0.28%; utilization 61.2%; own checks all pass"
