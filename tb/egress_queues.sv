@@ -34,22 +34,30 @@ module egress_queues (
   // Packets of 100 to 160 random bytes on all eight lanes at once, while
   // out_ready is high in 45% of cycles, fill the lanes' buffer queues. Packet
   // ends then wait in the word queues while words of the next packet are
-  // written behind them.
+  // written behind them. A second round, with out_ready high in 15% of
+  // cycles, leaves each lane more words queued behind its waiting packet
+  // ends, at other places in its word queue.
+  localparam int ROUNDS = 2;
+  localparam int READY_PERCENT [ROUNDS] = '{45, 15};
+
   task automatic run();
-    langholm_cmp_tb.drain();
-    langholm_cmp_tb.note("egress queues: packet ends behind full buffer queues on eight lanes, out_ready high 45% of cycles");
-    langholm_cmp_tb.u_egress.ready_percent = 45;
-    for (int count = 0; count < PACKETS; count++) begin
-      for (int channel = FIRST_CHANNEL; channel <= LAST_CHANNEL; channel++) begin
-        langholm_cmp_tb.send_new(channel, 100 + (23 * count + 11 * channel) % 61, 1, channel - FIRST_CHANNEL);
+    for (int round = 0; round < ROUNDS; round++) begin
+      langholm_cmp_tb.drain();
+      langholm_cmp_tb.note($sformatf("egress queues: packet ends behind full buffer queues on eight lanes, out_ready high %0d%% of cycles",
+                                     READY_PERCENT[round]));
+      langholm_cmp_tb.u_egress.ready_percent = READY_PERCENT[round];
+      for (int count = 0; count < PACKETS; count++) begin
+        for (int channel = FIRST_CHANNEL; channel <= LAST_CHANNEL; channel++) begin
+          langholm_cmp_tb.send_new(channel, 100 + (23 * count + 11 * channel + 7 * round) % 61, 1, channel - FIRST_CHANNEL);
+        end
       end
+      feeding = 1'b1;
+      while (staged_left() || !langholm_cmp_tb.u_ingress.idle()) @(posedge clock);
+      feeding = 1'b0;
+      langholm_cmp_tb.drain();
+      langholm_cmp_tb.u_egress.ready_percent = 100;
+      langholm_cmp_tb.check_counters(FIRST_CHANNEL, LAST_CHANNEL);
     end
-    feeding = 1'b1;
-    while (staged_left() || !langholm_cmp_tb.u_ingress.idle()) @(posedge clock);
-    feeding = 1'b0;
-    langholm_cmp_tb.drain();
-    langholm_cmp_tb.u_egress.ready_percent = 100;
-    langholm_cmp_tb.check_counters(FIRST_CHANNEL, LAST_CHANNEL);
   endtask
 
 endmodule
