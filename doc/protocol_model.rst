@@ -11,7 +11,9 @@ some cycles later. Both models run outside CI:
 ================================  ==========================================================
 command                           result
 ================================  ==========================================================
-``make model``                    builds and runs both models; fails on any failed check
+``make model``                    builds and runs both models, the ownership model in two
+                                  cut-down forms; fails on any failed check and on any run past
+                                  five minutes
 ``make model-counterexamples``    runs each model once with each rule of "Rules added by the
                                   models" turned off, and fails unless every run finds its
                                   counterexample
@@ -103,17 +105,26 @@ drains again.
 Sizes and runs
 --------------
 
-============================================  ==========  ===========  =======  ========
-run                                           states      rules fired  time     memory
-============================================  ==========  ===========  =======  ========
-ownership, 1 partition x 2 lanes, 3 channels  8,506,419   39,423,115   377 s    535 MB
-scheduler, 2 lanes, 3 channels                1,137       52,272       0.1 s    2 MB
-scheduler, 3 lanes, 4 channels                5,017       474,432      1.5 s    2 MB
-============================================  ==========  ===========  =======  ========
+The whole ownership model (both ``rst_n`` and an error response in one
+run) explored 8,506,419 states and fired 39,423,115 rules in 377 s with
+535 MB, and in 361 s with eight threads; both runs shared the machine with
+layout or sign-off runs. That is past the five-minute limit, so ``make
+model`` runs it cut down in two ways, and each cut leaves the rest of the
+model as it is:
 
-All three found no error. The ownership run shared the machine with two
-layout runs; before the successor rules of Run start changed, the same size
-took 272 s. The 3-lane scheduler run is not part of ``make model``. A run of the ownership model with two bursts per context and two
+============================================================  =========  ==========  =====  ======
+run                                                           states     rules       time   memory
+                                                                         fired
+============================================================  =========  ==========  =====  ======
+ownership without ``rst_n``, one error response (no-reset)    3,094,695  13,109,640  158 s  181 MB
+ownership with ``rst_n``, no error response (no-errors)       2,463,639  10,790,927  135 s  151 MB
+scheduler, 2 lanes, 3 channels                                1,137      52,272      0.2 s  2 MB
+scheduler, 3 lanes, 4 channels                                5,017      474,432     1.5 s  2 MB
+============================================================  =========  ==========  =====  ======
+
+The first three rows are ``make model``, run beside a sign-off run; each
+found no error. The 3-lane scheduler run found no error and is not part of
+``make model``. A run of the ownership model with two bursts per context and two
 transfers in each AXI4 queue, without ``rst_n``, explored 11,480,000 states
 in 217 s with no failed invariant or assertion; its liveness proof did not
 finish within the five-minute limit, so that size is left out of ``make
@@ -128,6 +139,12 @@ What the models leave out
   loaded) and a mover shared by several shadows are not checked.
 - At most one error response in a run, and CHANNEL_RESET only for a failed
   channel (the counterexample run for the reset race allows any channel).
+- ``rst_n`` and an error response in the same run: the no-reset run has the
+  error and CHANNEL_RESET but no ``rst_n``, and the no-errors run has
+  ``rst_n`` but no failed channel, so no CHANNEL_RESET either. A reset of
+  the engine after a failure, and a failure after it, are not checked.
+  ``make model-counterexamples`` still runs the whole model with one rule
+  off at a time.
 - Credits, byte counts, the egress and its packet-end FIFO, the register
   file's ERROR_INFO and interrupt, and ``s_axil_aresetn``. The egress
   order across lanes is therefore not in the models.
