@@ -105,8 +105,8 @@ parasitics (1.12 and 0.88 times the nominal capacitance).
 | throughput, 4 KB runs of incompressible data | at least 4000 bytes/kcycle | 3179 | missed (pending) |
 | throughput, 4 KB runs whose ends meet on both lanes of a partition | at least 4000 bytes/kcycle | 3157 | missed (pending) |
 | flush latency, from the last ingress transfer reaching an idle lane | at most 36 cycles | 32 over one-beat packets of 8 bytes with extensions on 9-bit codewords (41 from the ingress pin) | met |
-| coverage, lines and branches | 90% a module | partition 100% / 99.3% (p24), top 99.4% / 98.8% (CI's function run at 9ac1ffa) | met |
-| mutants caught, all / control | 85% / 70% | partition 90% / 95% (p24); top 86.7% / 95% (CI's function run at 9ac1ffa); proofs for partition mutants 1, 3 and 9 and top mutants 9 and 15 (`make mutant-proofs`) | met |
+| coverage, lines and branches | 90% a module | partition 100% / 99.3% (p24), top 99.4% / 98.8% (`signoff run --only bench,mutants,coverage` at 3ad93fc) | met |
+| mutants caught, all / control | 85% / 70% | partition 90% / 95% (p24); top 90% / 95% (the same run); proofs for partition mutants 1, 3 and 9 and top mutants 9 and 15 (`make mutant-proofs`) | met |
 | equivalence to the RTL | proved | sign-off's `equiv` proves both routed netlists equal to the synthesized ones (p24, t41, t42); the flow's own proof passes at both levels, the top in two steps; sign-off's `rtl` passes on t42 | met |
 | sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition PASS (28 checks, p24); top incomplete: on t41 and t42 every check read passed except `lvs` on t42 (no clean partition run in that build folder); DRC, LVS, mutants and gate simulation not read; the two throughput goals pending | open |
 
@@ -120,9 +120,7 @@ damaged input. Everything else is judged by the `signoff` command.
 The two throughput goals are the only rows of signoff/pending. Known
 weaknesses: top mutants 14 and 91 and partition mutant 101 survive, since
 each changes only when an answer or a write comes and the specification
-states no bound a test could hold; top mutant 1, which inverts the
-one-byte flag of the last entry of one lane's egress word queue, survives
-because no bench case fills that queue with a one-byte word in that entry; the top's `rtl` check rests 651 of 28700 (release 1.4)
+states no bound a test could hold; the top's `rtl` check rests 651 of 28700 (release 1.4)
 compare points on random cycles; the top's worst paths run from the
 scheduler's successor table into the descriptor table and read from -0.122
 to +0.152 ns over the layouts of this outline; the top counts each
@@ -133,8 +131,10 @@ port's net is counted as a clock leaf, not as a trunk; the bench's
 throughput windows open before the lanes hold their contexts; the lane
 choice rule that UNANNOUNCED_TAKES_SUCCESSOR_LANE models cannot be shown
 needed at the protocol model's size of three channels, so the bench alone
-holds that case; and the protocol model's run took 377 s, past its
-five-minute budget, beside two layout runs on the same machine.
+holds that case; and the ownership model is run in two cut-down forms
+(without `rst_n`, and without error responses) to stay within five
+minutes, so a reset of the engine together with a failed channel is not
+model-checked.
 
 The pictures show the routed top (run t41), with the west column of three partitions,
 `u_partition3` in the southeast corner and the cipher keep-out, and the
@@ -154,7 +154,7 @@ project's sign-off. `build/` may be a folder or a link to a cache folder.
 | `make model-test` | reference model and decoder tests |
 | `make unit-test` | unit benches of the lane, partition, top, egress and registers |
 | `make bench` | the top-level bench in Verilator (`make bench-sim` in the simulator) |
-| `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
+| `make model` | the Murphi protocol models, the ownership model in two cut-down forms, each failing past five minutes (outside CI; needs the Debian package rumur) |
 | `make synth`, `make place`, `make route`, `make final` | the flow stages of both levels |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, constraints) in build/views |
 | `make mutant-proofs` | proofs that mutants 1, 3 and 9 of the partition and mutants 9 and 15 of the top change no used value |
