@@ -97,3 +97,5 @@ t40,67ff9a2,langholm_cmp,detailed route,0.174,0.000,0.073,,0,,,"trunk loads move
 t41,a9884fc,langholm_cmp,detailed route,0.199,0.000,0.082,,0,,,"trunk load moved past its driver: trunk check 0; own checks all pass; whole sign-off passed 21 checks (electrical, slack, exceptions, bench, coverage) and was killed by the memory limit during DRC"
 p24,be55cd2,lzjh_partition,sign-off,0.348,0,0.090,,0,1614381,,"whole sign-off with --record: SIGNOFF PASS (28 checks); layout unchanged from release 1.4; 17.8 mW; IR 0.11%"
 t42,2e86960,langholm_cmp,detailed route,0.199,0.000,0.082,,0,2351753,,"t41 built again from an empty build folder: flow and own-check figures equal t41; two whole sign-off runs passed 24 checks (IR 0.29%); DRC killed by the memory limit at -j 6, lvs error at -j 2 (no clean partition run in the new folder); DRC, LVS, mutants and gate simulation not read"
+p25,9ff48aa,lzjh_partition,sign-off,0.348,0,0.090,,0,1614381,,"whole sign-off with --record on t42's build: SIGNOFF PASS (29 checks, DRC and LVS included); 17.8 mW; IR 0.11%; figures equal p24's"
+t43,9ff48aa,langholm_cmp,sign-off,,,,,,2351753,,"whole sign-off with --record -j 2 on t42's build after p25: 27 checks passed (LVS 12 of 12, gate simulation 24 of 24, mutants 86.7% / 95%, IR 0.29%); DRC not ended at the end of the session (the largest deck over 3 h)"
