@@ -39,22 +39,16 @@ recorded in [runs/2026-12-25-repairs.rst](runs/2026-12-25-repairs.rst).
 
 Both levels were laid out again from a clean build folder at commit
 2e86960 (run t42). Every flow figure and every figure of the project's checks run on it
-equals t41's. The partition, whose RTL did not change, has **SIGNOFF PASS** (run p24, 28
-checks, at commit be55cd2; its inputs are the same at a9884fc). On t42 the
-partition's `lvs` was read again and passes; its `drc` had not ended when
-these results were written. The top has no
-complete sign-off on this layout. Two whole runs on t42 together passed 24
-checks: lock, design, size, structure, placement, antenna, bench, grid,
-crossings, equivalence, coverage, parasitics, electrical, slack, corners,
-macros, exceptions, constrained, clocks, sdc, power, routing, IR drop and
-rtl. The first (six jobs) was stopped by the machine's memory limit during
-DRC. In the second (two jobs, to stay inside memory) `lvs` ended in an
-error, because the new build folder held no clean `drc` and `lvs` run of
-the partition yet, and DRC had not ended when these results were written.
-So, on this layout, the top's DRC, LVS,
-mutants and gate simulation are not read by sign-off; the mutants were
-read by CI's function run on the same RTL (commit 9ac1ffa). The two throughput goals
-that the top's limits now hold stand in [signoff/pending](signoff/pending)
+equals t41's. The whole sign-off of each level was run on that build from
+commit 9ff48aa. The partition has **SIGNOFF PASS** (run p25, 29 checks,
+DRC and LVS included). The top (run t43) passed 27 checks, among them LVS
+(12 of 12 items, each partition a black box passed by p25), gate
+simulation (24 of 24), mutants, equivalence, slack (48 of 48) and IR drop;
+its DRC had not ended when these results were written (the kit's
+largest rule deck had run for three hours at two jobs), so the top's DRC
+is not read on this layout; it was clean on release 1.4. The two
+throughput goals
+that the top's limits hold stand in [signoff/pending](signoff/pending)
 as misses, so **the design is not signed off**. Every project check passes
 on t42 (`make check-layout-rules scan-test reset-test flat-timing
 flat-clock utilization antenna-strict`).
@@ -78,8 +72,9 @@ unit's round-robin choices made one-hot (setup -0.235 ns, run t18; proved
 equal to the previous unit by `make egress-choice-proof`), and the repairs
 above.
 
-Figures come from runs p24 (partition) and t42 (top, the same layout as
-t41) unless a row names another run. Timing is at the slow corner (setup) and the fast corner
+Figures come from runs p25 (partition sign-off), t42 (the top's flow and
+project checks, the same layout as t41) and t43 (the top's sign-off)
+unless a row names another run. Timing is at the slow corner (setup) and the fast corner
 (hold) with 5% OCV and 200 ps setup uncertainty, from extracted
 parasitics; flat timing and clock arrivals read each level's corner
 parasitics (1.12 and 0.88 times the nominal capacitance).
@@ -92,8 +87,8 @@ parasitics (1.12 and 0.88 times the nominal capacitance).
 | utilization, partitions and top | 62% | partition 60.8%, top region 60.8%, routed | met |
 | die area, partition and top | 1,616,000 / 11,790,000 um2 | 1,614,381 / 11,745,700 um2 | met |
 | channels between partitions | at most 30 um | 25.2 um | met |
-| static IR drop | 1.5% each level | partition 0.11% (1.36 mV); top 0.29% on VDD and 0.25% on VSS (sign-off's `ir` on t42, each partition at a hand-set 24.48 mW; [maps](doc/langholm_cmp_ir.png) from release 1.4, run t36) | met |
-| DRC and LVS | clean | partition clean (p24; `lvs` again on t42); top not read on t41 or t42 (clean on release 1.4) | open |
+| static IR drop | 1.5% each level | partition 0.11% (1.36 mV); top 0.29% on VDD and 0.25% on VSS (sign-off's `ir` on t42 and t43, each partition at a hand-set 24.48 mW; [maps](doc/langholm_cmp_ir.png) from release 1.4, run t36) | met |
+| DRC and LVS | clean | partition clean (p25: 862 DRC rules; LVS 197,496 instances); top LVS clean (t43, 12 of 12); top DRC not ended on t43 (clean on release 1.4) | open |
 | clock trunks on Metal4 and Metal5 only, with the nets into the partitions' clock pins | no violation | partition 0, top 0 (the four nets into the partitions' clock pins counted as trunks) | met |
 | one empty site beside the listed cells | no violation | partition 0, top 0 | met |
 | antenna rules at the partitions' edges, diode counted only where joined | no item | top GDS with the partitions, 0 items over 31 rules (`make antenna-strict`, t42) | met |
@@ -105,10 +100,10 @@ parasitics (1.12 and 0.88 times the nominal capacitance).
 | throughput, 4 KB runs of incompressible data | at least 4000 bytes/kcycle | 3179 | missed (pending) |
 | throughput, 4 KB runs whose ends meet on both lanes of a partition | at least 4000 bytes/kcycle | 3157 | missed (pending) |
 | flush latency, from the last ingress transfer reaching an idle lane | at most 36 cycles | 32 over one-beat packets of 8 bytes with extensions on 9-bit codewords (41 from the ingress pin) | met |
-| coverage, lines and branches | 90% a module | partition 100% / 99.3% (p24), top 99.4% / 98.8% (`signoff run --only bench,mutants,coverage` at 3ad93fc) | met |
-| mutants caught, all / control | 85% / 70% | partition 90% / 95% (p24); top 90% / 95% (the same run); proofs for partition mutants 1, 3 and 9 and top mutants 9 and 15 (`make mutant-proofs`) | met |
-| equivalence to the RTL | proved | sign-off's `equiv` proves both routed netlists equal to the synthesized ones (p24, t41, t42); the flow's own proof passes at both levels, the top in two steps; sign-off's `rtl` passes on t42 | met |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition PASS (28 checks, p24); top incomplete: on t41 and t42 every check read passed except `lvs` on t42 (no clean partition run in that build folder); DRC, LVS, mutants and gate simulation not read; the two throughput goals pending | open |
+| coverage, lines and branches | 90% a module | partition 100% / 99.3% (p25), top 99.4% / 98.8% (`signoff run --only bench,mutants,coverage` at 3ad93fc) | met |
+| mutants caught, all / control | 85% / 70% | partition 90% / 95% (p25); top 90% / 95% (the same run; 86.7% on t43, whose bench was that of 9ff48aa); proofs for partition mutants 1, 3 and 9 and top mutants 9 and 15 (`make mutant-proofs`) | met |
+| equivalence to the RTL | proved | sign-off's `equiv` proves both routed netlists equal to the synthesized ones (p25, t41, t42, t43); the flow's own proof passes at both levels, the top in two steps; sign-off's `rtl` passes on t42 and t43 | met |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition PASS (29 checks, p25); top: 27 checks passed on t43, DRC not ended; the two throughput goals pending | open |
 
 The three layout rule checks, the scan and reset simulations, flat timing,
 skew and insertion delay, utilization and a stricter reading of the antenna
