@@ -369,8 +369,10 @@ When the first data beat of ``C`` reaches the ingress:
    the bind, and the lane is rebound at its packet boundary (see Binding),
    after consuming every transfer sent before the bind. A beat for a
    successor that is not loaded yet waits until it is.
-3. Otherwise ``C`` is unannounced. The ingress holds the beat, and the
-   scheduler picks a lane: an unbound lane first, else a lane whose channel
+3. Otherwise ``C`` is unannounced. The ingress holds the beat and asks for
+   a lane once no earlier beat waits to enter its lane, because such a beat
+   may open a packet on the lane that would be chosen. The scheduler picks
+   a lane: an unbound lane first, else a lane whose channel
    is between packets and which has no successor, in round-robin order. When
    every lane between packets has a successor, it takes one whose successor
    has no waiting beat and is not being loaded. That lane loses its

@@ -299,11 +299,12 @@ module cmp_ingress
   assign start_valid = (pending_can_push && !pending_bound) || (head_can_push && !head_bound);
   assign start_lane = pending_can_push ? pending_lane : head_lane;
 
-  // The scheduler reads lane_in_packet, which shows a packet opened by this
-  // cycle's push only from the next cycle, so no run asks for a lane in a
-  // cycle that can open a packet.
+  // The scheduler's lane choice reads lane_in_packet, which shows neither a
+  // packet opened by this cycle's push nor one that the waiting beat will
+  // open. So only the oldest beat asks for a lane, and never in a cycle that
+  // can open a packet.
   assign packet_entering = pending_can_push ? (pending_first && !pending_last) : (head_can_push && head_first && !head_last);
-  assign request_valid = (pending_request || head_request) && !packet_entering;
+  assign request_valid = (pending_valid ? pending_request : head_request) && !packet_entering;
   assign request_channel = pending_request ? pending_channel : head_channel;
 
   // waiting beat, for the hints

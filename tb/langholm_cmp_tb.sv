@@ -1941,6 +1941,46 @@ module langholm_cmp_tb;
     drain();
   endtask
 
+  // A bound channel's next first beat waits in the ingress for room in its
+  // lane while the beat behind it, of a channel with no lane, asks for one.
+  task automatic waiting_first_beat_case();
+    byte unsigned data [$];
+    int base;
+    for (int round = 0; round < 2; round++) begin
+      base = 200 + 24 * round;
+      u_memory.read_latency = (round == 0) ? 6 : 40;
+      note($sformatf("a run asks for a lane while that lane's next first beat waits, read latency %0d", u_memory.read_latency));
+      bind_channels(base);
+      u_ingress.push_hint(base + 10, base + 7);
+      drain();
+      wait_mover_quiet();
+
+      // six open packets, lane 0's packet and the first beat of its next, then the new run
+      for (int index = 0; index < 6; index++) begin
+        make_data(32, 0, data);
+        void'(send_packet(base + 1 + index, data, index));
+      end
+      make_data(64, 0, data);
+      void'(send_packet(base, data, 6));
+      make_data(32, 0, data);
+      void'(send_packet(base, data, 6));
+      make_data(32, 0, data);
+      void'(send_packet(base + 20, data, 7));
+      for (int stream = 0; stream < 6; stream++) move_beats(stream, 1);
+      move_beats(6, 9);
+      move_beats(7, 1);
+      for (int beat = 0; beat < 3; beat++) begin
+        for (int stream = 0; stream < 8; stream++) move_beats(stream, 1);
+      end
+      drain();
+      if (board.owed() > 0) return;
+      wait_mover_quiet();
+      check_counters(base, base + 7);
+      check_counters(base + 20, base + 20);
+    end
+    u_memory.read_latency = 6;
+  endtask
+
   // waits until the context mover is idle, with successors left in the shadows
   task automatic wait_mover_quiet();
     logic [31:0] status;
@@ -1969,6 +2009,7 @@ module langholm_cmp_tb;
     if (name == "all" || name == "lane_choice_race") lane_choice_race_case();
     if (name == "all" || name == "hint_for_waiting") hint_for_waiting_case();
     if (name == "all" || name == "channel_reset") channel_reset_case();
+    if (name == "all" || name == "waiting_first_beat") waiting_first_beat_case();
   endtask
 
   task automatic test_handover();
