@@ -306,8 +306,9 @@ s_axil_aresetn     4 cycles    the AXI4-Lite handshake and response state only
 =================  ==========  =====================================================
 
 ``rst_n`` is asserted asynchronously. While the synchronized reset is low,
-``in_ready``, ``out_valid``, every ``m_axi_*`` valid and ready and every
-``s_axil_*`` ready and valid are 0. After ``rst_n`` falls, ``s_axil_aclk``
+``in_ready``, ``out_valid``, every ``m_axi_*`` valid and ready, and
+``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are 0, so the
+register port takes no new transfer. After ``rst_n`` falls, ``s_axil_aclk``
 rises at most once more, at the first rising edge of ``core_clk``, and is low
 from the second. After ``rst_n`` is released, the byte counters
 are cleared in 256 cycles, and ``in_ready`` stays 0 until that is done and
@@ -315,10 +316,13 @@ CONTROL.ENABLE is set. Every channel then starts from an empty dictionary.
 A burst on the context port that the reset cuts short is abandoned, so the
 memory side must be reset with ``rst_n``.
 
+The register master need not be reset with ``rst_n``. A response that the
+register port has offered stays offered through ``rst_n``, with its data
+unchanged, at every rising edge of ``s_axil_aclk`` until the master takes it.
 A register transfer that ``rst_n`` cuts short is answered with OKAY after the
-release, so the register master need not be reset with ``rst_n``. Such a
-write leaves the configuration at its reset values, and such a read returns
-the register's value when its address was taken, or 0 for a counter.
+release. Such a write leaves the configuration at its reset values, and such
+a read returns the register's value when its address was taken, or 0 for a
+counter.
 
 ``s_axil_aresetn`` alone leaves the engine running: the configuration, the
 channels, the context moves and the counters are not disturbed. While it is

@@ -110,15 +110,16 @@ module cmp_registers (
   end
 
   // axil_clk stops in reset and may not yet have run after power-up, so the
-  // port's readies and valids are masked with running and the port reset.
-  // The handshake logic uses only running, to keep the reset's asynchronous
-  // edge out of its decisions.
+  // readies are masked with running and the port reset, and the accept
+  // logic uses only running, to keep the reset's asynchronous edge out of
+  // its decisions. The master is not reset with rst_n, so the response
+  // valids are masked with the port reset alone and stay offered through it.
   assign port_open = running && axil_rst_n;
 
   // write address and data
   assign s_axil_awready = port_open && !write_address_held;
   assign s_axil_wready = port_open && !write_data_held;
-  assign s_axil_bvalid = port_open && write_response;
+  assign s_axil_bvalid = axil_rst_n && write_response;
   assign write_address_accept = s_axil_awvalid && running && !write_address_held;
   assign write_data_accept = s_axil_wvalid && running && !write_data_held;
   assign write_fire = write_address_held && write_data_held && !write_response;
@@ -141,7 +142,7 @@ module cmp_registers (
       end
       if (write_fire) begin
         write_response <= 1'b1;
-      end else if (s_axil_bready && running) begin
+      end else if (s_axil_bready) begin
         write_response <= 1'b0;
       end
     end
@@ -326,7 +327,7 @@ module cmp_registers (
 
   // read address and data
   assign s_axil_arready = port_open && !read_waiting && !read_response;
-  assign s_axil_rvalid = port_open && read_response;
+  assign s_axil_rvalid = axil_rst_n && read_response;
   assign read_fire = s_axil_arvalid && running && !read_waiting && !read_response;
 
   always_comb begin
@@ -346,7 +347,7 @@ module cmp_registers (
   end
 
   // rst_n drops a counter request under way, so a counter read that it cuts
-  // short ends at the first edge after the release and reads 0
+  // short ends at the next edge of axil_clk and reads 0
   always_ff @(posedge axil_clk) begin
     if (!axil_rst_n) begin
       read_waiting <= 1'b0;
@@ -358,7 +359,7 @@ module cmp_registers (
       end else if (read_waiting && (count_done || !running)) begin
         read_waiting <= 1'b0;
         read_response <= 1'b1;
-      end else if (s_axil_rready && running) begin
+      end else if (s_axil_rready) begin
         read_response <= 1'b0;
       end
     end

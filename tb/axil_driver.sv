@@ -144,11 +144,23 @@ module axil_driver (
         error($sformatf("ready or valid %0d%0d%0d%0d%0d on edge %0d after s_axil_aresetn rose",
                         awready, wready, arready, bvalid, rvalid, release_edges + 1));
       end
-      if (bvalid && bready) write_responses = write_responses + 1;
-      if (rvalid && rready) read_responses = read_responses + 1;
-      if (write_responses > writes_issued) error("write response with no write issued");
-      if (read_responses > reads_issued) error("read response with no read issued");
     end
+  end
+
+  // responses taken, sampled a core cycle ahead of each rising edge of aclk, which stops in reset
+  bit write_handshake;
+  bit read_handshake;
+
+  always @(posedge clock) begin
+    write_handshake = bvalid && bready;
+    read_handshake = rvalid && rready;
+  end
+
+  always @(posedge aclk) begin
+    if (write_handshake) write_responses = write_responses + 1;
+    if (read_handshake) read_responses = read_responses + 1;
+    if (write_responses > writes_issued) error("write response with no write issued");
+    if (read_responses > reads_issued) error("read response with no read issued");
   end
 
   initial begin

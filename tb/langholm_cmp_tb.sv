@@ -320,12 +320,12 @@ module langholm_cmp_tb;
   int quiet_failures = 0;
   function void check_quiet(string when);
     if (in_ready || out_valid || m_axi_awvalid || m_axi_wvalid || m_axi_bready || m_axi_arvalid || m_axi_rready
-        || s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid) begin
+        || s_axil_awready || s_axil_wready || s_axil_arready) begin
       quiet_failures = quiet_failures + 1;
       if (quiet_failures == 1) begin
-        error($sformatf("%s: in_ready %0d out_valid %0d m_axi aw/w/b/ar/r %0d%0d%0d%0d%0d s_axil aw/w/ar/b/r %0d%0d%0d%0d%0d",
+        error($sformatf("%s: in_ready %0d out_valid %0d m_axi aw/w/b/ar/r %0d%0d%0d%0d%0d s_axil aw/w/ar %0d%0d%0d",
                         when, in_ready, out_valid, m_axi_awvalid, m_axi_wvalid, m_axi_bready, m_axi_arvalid, m_axi_rready,
-                        s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
+                        s_axil_awready, s_axil_wready, s_axil_arready));
       end else begin
         board.errors = board.errors + 1;
       end
@@ -1435,6 +1435,12 @@ module langholm_cmp_tb;
     bit answered;
     bit answered_early;
     logic [31:0] data;
+    bit clock_low;
+    bit early;
+    bit address_handshake;
+    bit data_handshake;
+    bit response_handshake;
+    logic [31:0] response_data;
     case (kind)
       0: address = REGISTER_ID;
       2: address = REGISTER_INPUT_COUNT + 12'(4 * 44);
@@ -1479,27 +1485,32 @@ module langholm_cmp_tb;
         for (int waited = 0; waited < 1000 && !answered; waited++) begin
           @(posedge bench_clk);
           if (kind == 3 && waited == 4) u_registers.drive_wvalid <= 1'b1;
-          if (s_axil_aclk !== 1'b0) continue;
-          if (s_axil_awvalid && s_axil_awready) begin
+          clock_low = s_axil_aclk === 1'b0;
+          early = !asserted;
+          address_handshake = (s_axil_awvalid && s_axil_awready) || (s_axil_arvalid && s_axil_arready);
+          data_handshake = s_axil_wvalid && s_axil_wready;
+          response_handshake = write ? s_axil_bvalid && s_axil_bready : s_axil_rvalid && s_axil_rready;
+          response_data = s_axil_rdata;
+
+          // the sample counts only if s_axil_aclk rises at this core edge
+          #(period_ns / 4.0);
+          if (!clock_low || s_axil_aclk !== 1'b1) continue;
+          if (address_handshake) begin
             address_taken = 1'b1;
-            address_early = !asserted;
+            address_early = early;
             u_registers.drive_awvalid <= 1'b0;
-          end
-          if (s_axil_wvalid && s_axil_wready) begin
-            data_taken = 1'b1;
-            data_early = !asserted;
-            u_registers.drive_wvalid <= 1'b0;
-          end
-          if (s_axil_arvalid && s_axil_arready) begin
-            address_taken = 1'b1;
-            address_early = !asserted;
             u_registers.drive_arvalid <= 1'b0;
           end
-          if ((write && s_axil_bvalid && s_axil_bready) || (!write && s_axil_rvalid && s_axil_rready)) begin
+          if (data_handshake) begin
+            data_taken = 1'b1;
+            data_early = early;
+            u_registers.drive_wvalid <= 1'b0;
+          end
+          if (response_handshake) begin
             if (!address_taken || !data_taken) error($sformatf("response from %03x before its request was taken", address));
             answered = 1'b1;
-            answered_early = !asserted;
-            data = s_axil_rdata;
+            answered_early = early;
+            data = response_data;
           end
         end
       end
@@ -1531,6 +1542,128 @@ module langholm_cmp_tb;
     send_new(second, length, 0);
     u_ingress.push_hint(first, second);
     send_new(first, length, 0);
+  endtask
+
+  // An ID read or an IRQ_ENABLE write whose master keeps the ready low for 24 edges of s_axil_aclk
+  // after the request is taken, with rst_n asserted in the first or second core cycle of the
+  // register clock after the response is offered. The port is sampled a core cycle ahead and the
+  // sample counts only when s_axil_aclk rises at that core edge, since the clock stops in reset.
+  task automatic register_response_over_core_reset(bit write, int phase);
+    string name;
+    logic [11:0] address;
+    bit address_taken;
+    bit data_taken;
+    bit address_handshake;
+    bit data_handshake;
+    bit clock_low;
+    bit valid;
+    bit ready;
+    bit offered;
+    bit answered;
+    bit gave_up;
+    int edges;
+    logic [33:0] response;
+    logic [33:0] offered_response;
+    if (write) name = $sformatf("IRQ_ENABLE write, rst_n in core cycle %0d", phase);
+    else name = $sformatf("ID read, rst_n in core cycle %0d", phase);
+    address = write ? REGISTER_IRQ_ENABLE : REGISTER_ID;
+    address_taken = 1'b0;
+    data_taken = !write;
+    offered = 1'b0;
+    answered = 1'b0;
+    gave_up = 1'b0;
+    edges = -1;
+    offered_response = '0;
+
+    @(posedge s_axil_aclk);
+    if (write) begin
+      u_registers.writes_issued++;
+      u_registers.drive_awvalid <= 1'b1;
+      u_registers.drive_awaddr <= address;
+      u_registers.drive_wvalid <= 1'b1;
+      u_registers.drive_wdata <= 32'd1;
+      u_registers.drive_wstrb <= 4'hF;
+      u_registers.drive_bready <= 1'b0;
+    end else begin
+      u_registers.reads_issued++;
+      u_registers.drive_arvalid <= 1'b1;
+      u_registers.drive_araddr <= address;
+      u_registers.drive_rready <= 1'b0;
+    end
+
+    fork
+      begin
+        wait (offered || gave_up);
+        if (offered) begin
+          @(posedge s_axil_aclk);
+          #(period_ns * (0.3 + phase));
+          rst_n = 1'b0;
+          forget_all();
+          release_core_reset(period_ns * 0.5);
+        end
+      end
+      begin
+        for (int cycle = 0; cycle < 400 && !answered; cycle++) begin
+          @(posedge bench_clk);
+          if (!rst_n && (s_axil_awready || s_axil_wready || s_axil_arready)) begin
+            error($sformatf("%s: AWREADY, WREADY, ARREADY %0d%0d%0d while rst_n is low", name, s_axil_awready,
+                            s_axil_wready, s_axil_arready));
+          end
+          clock_low = s_axil_aclk === 1'b0;
+          valid = write ? s_axil_bvalid : s_axil_rvalid;
+          ready = write ? s_axil_bready : s_axil_rready;
+          response = write ? {s_axil_bresp, 32'd0} : {s_axil_rresp, s_axil_rdata};
+          address_handshake = write ? s_axil_awvalid && s_axil_awready : s_axil_arvalid && s_axil_arready;
+          data_handshake = write && s_axil_wvalid && s_axil_wready;
+          #(period_ns / 4.0);
+          if (!clock_low || s_axil_aclk !== 1'b1) continue;
+
+          // request
+          if (edges >= 0) edges++;
+          if (address_handshake) begin
+            address_taken = 1'b1;
+            u_registers.drive_awvalid <= 1'b0;
+            u_registers.drive_arvalid <= 1'b0;
+          end
+          if (data_handshake) begin
+            data_taken = 1'b1;
+            u_registers.drive_wvalid <= 1'b0;
+          end
+          if (edges < 0 && address_taken && data_taken) edges = 0;
+
+          // response
+          if (offered && !valid) begin
+            error($sformatf("%s: %s is 0 at edge %0d after the request, before the handshake", name,
+                            write ? "BVALID" : "RVALID", edges));
+          end else if (offered && response !== offered_response) begin
+            error($sformatf("%s: response changed from %09x to %09x at edge %0d after the request", name,
+                            offered_response, response, edges));
+          end else if (!offered && valid) begin
+            offered = 1'b1;
+            offered_response = response;
+          end
+          if (valid && ready) begin
+            answered = 1'b1;
+            if (!address_taken || !data_taken) error($sformatf("%s: response before the request was taken", name));
+            if (response[33:32] != 2'b00) error($sformatf("%s: response %0d", name, response[33:32]));
+            if (!write && response[31:0] != ID_VALUE) error($sformatf("%s: RDATA %08x", name, response[31:0]));
+          end
+
+          // ready after 24 edges
+          if (edges == 24) begin
+            if (write) u_registers.drive_bready <= 1'b1;
+            else u_registers.drive_rready <= 1'b1;
+          end
+        end
+        gave_up = !offered;
+      end
+    join
+    u_registers.drive_awvalid <= 1'b0;
+    u_registers.drive_wvalid <= 1'b0;
+    u_registers.drive_bready <= 1'b0;
+    u_registers.drive_arvalid <= 1'b0;
+    u_registers.drive_rready <= 1'b0;
+    if (!answered) error($sformatf("%s: no response taken", name));
   endtask
 
   task automatic test_resets();
@@ -1656,6 +1789,13 @@ module langholm_cmp_tb;
     send_new(44, 200, 0);
     drain();
     check_counters(40, 47);
+
+    // response held over rst_n
+    note("a register response offered before rst_n alone, the master slow to take it");
+    for (int round = 0; round < 4; round++) begin
+      register_response_over_core_reset(round >= 2, round % 2);
+      start_engine();
+    end
 
     // counters read during the clearing sweep
     note("counters of the last rows read while the sweep after rst_n clears them");

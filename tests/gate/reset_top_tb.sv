@@ -12,7 +12,7 @@ module reset_top_tb;
   bit reported [string];
 
   logic        core_clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n;
   logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
   logic [7:0]  scan_in = '0;
@@ -56,7 +56,7 @@ module reset_top_tb;
   logic [1:0]  m_axi_rresp = 'x;
   logic        m_axi_rlast = 'x;
   wire         s_axil_aclk;
-  logic        s_axil_aresetn = 1'b0;
+  logic        s_axil_aresetn;
   logic        s_axil_awvalid = 1'b0;
   wire         s_axil_awready;
   logic [11:0] s_axil_awaddr = 'x;
@@ -95,6 +95,11 @@ module reset_top_tb;
     logic previous_aclk;
     int axil_edges;
 
+    // Both resets fall from unknown just after time 0. A simulated asynchronous clear acts only at
+    // an edge, and the port reset's synchronizer gets no clock edge before rst_n is released.
+    #0.1;
+    rst_n = 1'b0;
+    s_axil_aresetn = 1'b0;
     repeat (RESET_CYCLES) @(posedge core_clk);
     @(negedge core_clk);
     rst_n = 1'b1;

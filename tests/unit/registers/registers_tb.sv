@@ -301,10 +301,10 @@ module registers_tb;
   int          handshakes_in_reset = 0;
 
   always @(posedge axil_clk) begin
-    if (last_bvalid && !last_bready && !bvalid && axil_rst_n && core_rst_n) begin
+    if (last_bvalid && !last_bready && !bvalid && axil_rst_n) begin
       fail("bvalid dropped before bready");
     end
-    if (last_rvalid && !last_rready && axil_rst_n && core_rst_n && (!rvalid || rdata != last_rdata)) begin
+    if (last_rvalid && !last_rready && axil_rst_n && (!rvalid || rdata != last_rdata)) begin
       fail("read data changed before rready");
     end
     last_bvalid <= bvalid;
@@ -314,12 +314,15 @@ module registers_tb;
     last_rdata <= rdata;
   end
 
+  // a response stays offered through rst_n, and only the port reset withdraws it
   always @(posedge core_clk) begin
-    if (!axil_rst_n || !core_rst_n) begin
-      if (awready || wready || arready || bvalid || rvalid) begin
-        handshakes_in_reset++;
-        fail("port ready or valid while a reset is asserted");
-      end
+    if ((!axil_rst_n || !core_rst_n) && (awready || wready || arready)) begin
+      handshakes_in_reset++;
+      fail("port ready while a reset is asserted");
+    end
+    if (!axil_rst_n && (bvalid || rvalid)) begin
+      handshakes_in_reset++;
+      fail("response valid while the port reset is asserted");
     end
   end
 
