@@ -509,7 +509,8 @@ line up on average.
 Clock trunks, the clock nets that drive no flip-flop, latch, clock gate or
 SRAM, are routed on Metal4 and Metal5, and leave them only for the via stack
 and jog of at most 3 um at a pin. That includes the net from the divider to
-the clock mux. At the top only the root net has the tree's non-default
+the clock mux and the net from the last buffer to the forwarded clock port
+``s_axil_aclk``, whose pin is on Metal2. At the top only the root net has the tree's non-default
 rule of double spacing. With it on every trunk, a trunk could drop onto a
 buffer's pin only where three Metal4 tracks were free, and jogged on Metal2
 and Metal3 elsewhere. The partition's tree keeps the rule on its upper

@@ -4,7 +4,8 @@
 # own layer and holds at most 3 um of wire: a via stack and the jog from a pin under a supply
 # strap to the nearest free Metal4 track, at most a strap's width and one period of the reserved
 # pattern (0.96 + 1.92 um). A pin above Metal3, such as a partition's core_clk pin on Metal5, is
-# reached on its own layer and has no pin access below it.
+# reached on its own layer and has no pin access below it. An output port's pin on Metal2 or
+# Metal3 is reached by pin access like a cell's.
 set level $::env(LEVEL)
 foreach lef $::env(LEFS) {
   read_lef $lef
@@ -30,6 +31,7 @@ set leaves [dict get $tree leaves]
 set divided [dict get $tree divided]
 set trunks [dict get $tree trunks]
 set partition_trunks [dict get $tree partition_trunks]
+set port_trunks [dict get $tree port_trunks]
 set partition_pins 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [$inst findITerm core_clk] ne "NULL"} {
@@ -41,6 +43,16 @@ puts "leaf loads: [join [lmap {kind count} $leaves { list $kind $count }] {, }]"
 if {$partition_pins} {
   puts "partition core_clk pins $partition_pins, on trunks [llength $partition_trunks]:\
     [join [lsort [lmap net $partition_trunks { $net getName }]] {, }]"
+}
+set ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL" && [dict exists $clock_nets [$bterm getNet]]} {
+    lappend ports [$bterm getName]
+  }
+}
+if {[llength $ports]} {
+  puts "clock output ports [join [lsort $ports] {, }], on trunks [llength $port_trunks]:\
+    [join [lsort [lmap net $port_trunks { $net getName }]] {, }]"
 }
 if {![llength $trunks]} {
   puts "FAIL $level: no clock trunk found"

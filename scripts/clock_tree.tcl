@@ -2,11 +2,11 @@
 #
 # The tree is followed through cells of one input and one output (buffers and inverters), from
 # CLK to GCLK of clock gates, and through the data inputs of 2:1 muxes. A mux's other data input
-# is followed back to the flop that divides the clock. Flops, latches, clock gates, macros,
-# output ports and any other input are leaves, as is the top's forwarded clock port. A partition's
-# core_clk pin ends the tree at the top without being a leaf, since it is a block's pin with the
-# partition's own tree behind it. A trunk is a clock net that drives no leaf, and drives the tree
-# or a partition's core_clk pin.
+# is followed back to the flop that divides the clock. Flops, latches, clock gates, macros and any
+# other input are leaves. A partition's core_clk pin and an output port, such as the top's
+# forwarded clock, end the tree without being leaves, since neither is a flop, clock gate or SRAM.
+# A trunk is a clock net that drives no leaf, and drives the tree, a partition's core_clk pin or
+# an output port.
 
 # signal pins of a master by direction
 proc signal_pins {master direction} {
@@ -69,6 +69,7 @@ proc clock_tree {block} {
     set leaf_loads 0
     set tree_loads 0
     set partition_loads 0
+    set port_loads 0
     foreach iterm [$net getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}} {
@@ -99,11 +100,10 @@ proc clock_tree {block} {
     }
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "OUTPUT"} {
-        incr leaf_loads
-        dict incr leaves port
+        incr port_loads
       }
     }
-    dict set clock_nets $net [list $leaf_loads $tree_loads $partition_loads]
+    dict set clock_nets $net [list $leaf_loads $tree_loads $partition_loads $port_loads]
 
     # the divided clock, back from a clock mux's other data input to its flop
     if {![llength $queue]} {
@@ -136,14 +136,19 @@ proc clock_tree {block} {
 
   set trunks {}
   set partition_trunks {}
+  set port_trunks {}
   dict for {net loads} $clock_nets {
-    lassign $loads leaf_loads tree_loads partition_loads
-    if {$leaf_loads == 0 && $tree_loads + $partition_loads > 0} {
+    lassign $loads leaf_loads tree_loads partition_loads port_loads
+    if {$leaf_loads == 0 && $tree_loads + $partition_loads + $port_loads > 0} {
       lappend trunks $net
       if {$partition_loads} {
         lappend partition_trunks $net
       }
+      if {$port_loads} {
+        lappend port_trunks $net
+      }
     }
   }
-  return [dict create nets $clock_nets leaves $leaves divided $divided trunks $trunks partition_trunks $partition_trunks]
+  return [dict create nets $clock_nets leaves $leaves divided $divided trunks $trunks partition_trunks $partition_trunks \
+    port_trunks $port_trunks]
 }

@@ -83,7 +83,7 @@ export PORT_DELAY_CELL = sg13g2_dlygate4sd3_1
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_global_route.tcl
 export ROUTING_ADJUSTMENTS = Metal2 0.5 Metal3 0.4 Metal4-TopMetal1 0.15
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_pre_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_route.tcl
 # Sign-off's slow corner reads 12% more wire capacitance than the repair's extraction at nominal
 # RC, which cost the partition's SRAM loops 0.3 ns (run p6).
