@@ -19,6 +19,12 @@ lef = "build/flow/lzjh_partition/abstract/lzjh_partition.lef"
 gds = "build/flow/lzjh_partition/final.gds"
 lib = { slow = "build/flow/lzjh_partition/abstract/lzjh_partition_slow.lib", typical = "build/flow/lzjh_partition/abstract/lzjh_partition_typ.lib", fast = "build/flow/lzjh_partition/abstract/lzjh_partition_fast.lib" }
 
+# The kit's extra rules are left out at the top, as a release leaves them out above 10,000 cells.
+# Their deck had run for 3 h 20 min on the top's GDS (run t43) without ending. The partition's
+# sign-off runs them.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/langholm_cmp/func.sdc"]
