@@ -81,6 +81,13 @@ foreach leaf $leaves {
     if {[$iterm getInst] eq $inst || [$iterm getIoType] ne "INPUT"} {
       continue
     }
+
+    # Only registers, latches and macros are sinks. A leaf net can drive a buffer of the tree, and
+    # a buffer put in front of it delays its whole subtree (run t44: 0.37 ns more at four leaves).
+    set load_master [[$iterm getInst] getMaster]
+    if {![$load_master isSequential] && ![$load_master isBlock]} {
+      continue
+    }
     set box [$iterm getBBox]
     if {abs([$box xCenter] - $x) + abs([$box yCenter] - $y) > $reach} {
       lappend far $iterm
