@@ -147,6 +147,9 @@ module cmp_scheduler
   logic [LANES-1:0]                  successor_eligible;
   logic [LANES-1:0]                  successor_leaving;
   logic [LANES-1:0]                  successor_written;
+  logic [LANES-1:0]                  successor_requested;
+  logic [LANES-1:0][1:0]             successor_state_unrequested;
+  logic [LANES-1:0][7:0]             successor_channel_unrequested;
   logic [PARTITIONS-1:0]             partition_needs_command;
   logic [PARTITIONS-1:0]             partition_has_successor;
   logic [PARTITIONS-1:0]             partition_urgent;
@@ -559,7 +562,11 @@ module cmp_scheduler
     end
 
     // a loaded successor that loses its lane leaves the shadow without a write-back
+    successor_state_unrequested = successor_state_next;
+    successor_channel_unrequested = successor_channel_next;
+    successor_requested = '0;
     if (take_request && !request_refused && request_found) begin
+      successor_requested[request_lane] = 1'b1;
       if (successor_state[request_lane] == SUCCESSOR_LOADED) begin
         shadow_incoming_next[request_partition] = 1'b0;
         shadow_state_next[request_partition] = SHADOW_EMPTY;
@@ -614,7 +621,10 @@ module cmp_scheduler
   // keep the comparison off the path into the descriptor table. A successor
   // written in the cycle before waits a cycle, since its flag is not yet valid.
   // A channel becomes outgoing only while bound, never while a successor, so
-  // the late flag can only hold a successor back.
+  // the late flag can only hold a successor back. A lane request always
+  // changes the successor it writes, since a resident channel is refused, so
+  // its write counts without a comparison, which would lengthen the request's
+  // path.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       successor_leaving <= '0;
@@ -622,7 +632,8 @@ module cmp_scheduler
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         successor_leaving[lane] <= is_outgoing(successor_channel[lane], outgoing_valid, outgoing_channel);
-        successor_written[lane] <= (successor_channel_next[lane] != successor_channel[lane]) || (successor_state_next[lane] != successor_state[lane]);
+        successor_written[lane] <= successor_requested[lane] || (successor_channel_unrequested[lane] != successor_channel[lane])
+                                   || (successor_state_unrequested[lane] != successor_state[lane]);
       end
     end
   end
@@ -805,6 +816,7 @@ module cmp_scheduler
   scheduler_discard_unstarted : assert property (@(posedge clk) disable iff (!rst_n) take_discard |-> (successor_state[discard_lane] == SUCCESSOR_LOADED));
   scheduler_unload_outgoing : assert property (@(posedge clk) disable iff (!rst_n) take_unload |-> outgoing_valid[active_partition] && mover_active);
   scheduler_request_shadow : assert property (@(posedge clk) disable iff (!rst_n) take_request && !request_refused && request_found && (successor_state[request_lane] == SUCCESSOR_LOADED) |-> (shadow_state[request_partition] == SHADOW_LOADED) && (LANE_BITS'(int'(request_lane) % LANES_PER_PARTITION) == shadow_lane[request_partition]));
+  scheduler_request_changes : assert property (@(posedge clk) disable iff (!rst_n) take_request && !request_refused && request_found |-> (successor_state[request_lane] != SUCCESSOR_WAITING) || (successor_channel[request_lane] != request_channel));
   scheduler_load_written_back : assert property (@(posedge clk) disable iff (!rst_n) take_command && command_has_successor |-> !is_outgoing(successor_channel[command_lane], outgoing_valid, outgoing_channel));
   scheduler_done_busy : assert property (@(posedge clk) disable iff (!rst_n) take_done |-> (shadow_state[active_partition] == SHADOW_BUSY));
 `endif
