@@ -1419,6 +1419,33 @@ module langholm_cmp_tb;
     register_expect(REGISTER_CONTROL, 32'd1, "CONTROL after s_axil_aresetn");
   endtask
 
+  function automatic void end_register_request();
+    u_registers.drive_awvalid <= 1'b0;
+    u_registers.drive_wvalid <= 1'b0;
+    u_registers.drive_bready <= 1'b0;
+    u_registers.drive_arvalid <= 1'b0;
+    u_registers.drive_rready <= 1'b0;
+  endfunction
+
+  // one register request, driven from the next edge of s_axil_aclk
+  task automatic start_register_request(bit write, logic [11:0] address, bit data_valid, bit response_ready);
+    @(posedge s_axil_aclk);
+    if (write) begin
+      u_registers.writes_issued++;
+      u_registers.drive_awvalid <= 1'b1;
+      u_registers.drive_awaddr <= address;
+      u_registers.drive_wvalid <= data_valid;
+      u_registers.drive_wdata <= 32'd1;
+      u_registers.drive_wstrb <= 4'hF;
+      u_registers.drive_bready <= response_ready;
+    end else begin
+      u_registers.reads_issued++;
+      u_registers.drive_arvalid <= 1'b1;
+      u_registers.drive_araddr <= address;
+      u_registers.drive_rready <= response_ready;
+    end
+  endtask
+
   // An ID read, an IRQ_ENABLE write, a counter read or an IRQ_ENABLE write whose data follow the
   // address by two register cycles, from a master that rst_n leaves running, with rst_n asserted
   // delay register cycles after the request, in the first or second core cycle of the register
@@ -1456,21 +1483,7 @@ module langholm_cmp_tb;
     answered_early = 1'b0;
     data = 32'd0;
 
-    @(posedge s_axil_aclk);
-    if (write) begin
-      u_registers.writes_issued++;
-      u_registers.drive_awvalid <= 1'b1;
-      u_registers.drive_awaddr <= address;
-      u_registers.drive_wvalid <= kind == 1;
-      u_registers.drive_wdata <= 32'd1;
-      u_registers.drive_wstrb <= 4'hF;
-      u_registers.drive_bready <= 1'b1;
-    end else begin
-      u_registers.reads_issued++;
-      u_registers.drive_arvalid <= 1'b1;
-      u_registers.drive_araddr <= address;
-      u_registers.drive_rready <= 1'b1;
-    end
+    start_register_request(write, address, kind == 1, 1'b1);
 
     fork
       begin
@@ -1515,11 +1528,7 @@ module langholm_cmp_tb;
         end
       end
     join
-    u_registers.drive_awvalid <= 1'b0;
-    u_registers.drive_wvalid <= 1'b0;
-    u_registers.drive_bready <= 1'b0;
-    u_registers.drive_arvalid <= 1'b0;
-    u_registers.drive_rready <= 1'b0;
+    end_register_request();
 
     cut = (address_early || data_early) && !answered_early;
     if (!answered) begin
@@ -1575,21 +1584,7 @@ module langholm_cmp_tb;
     edges = -1;
     offered_response = '0;
 
-    @(posedge s_axil_aclk);
-    if (write) begin
-      u_registers.writes_issued++;
-      u_registers.drive_awvalid <= 1'b1;
-      u_registers.drive_awaddr <= address;
-      u_registers.drive_wvalid <= 1'b1;
-      u_registers.drive_wdata <= 32'd1;
-      u_registers.drive_wstrb <= 4'hF;
-      u_registers.drive_bready <= 1'b0;
-    end else begin
-      u_registers.reads_issued++;
-      u_registers.drive_arvalid <= 1'b1;
-      u_registers.drive_araddr <= address;
-      u_registers.drive_rready <= 1'b0;
-    end
+    start_register_request(write, address, 1'b1, 1'b0);
 
     fork
       begin
@@ -1658,11 +1653,7 @@ module langholm_cmp_tb;
         gave_up = !offered;
       end
     join
-    u_registers.drive_awvalid <= 1'b0;
-    u_registers.drive_wvalid <= 1'b0;
-    u_registers.drive_bready <= 1'b0;
-    u_registers.drive_arvalid <= 1'b0;
-    u_registers.drive_rready <= 1'b0;
+    end_register_request();
     if (!answered) error($sformatf("%s: no response taken", name));
   endtask
 
