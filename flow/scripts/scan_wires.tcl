@@ -5,8 +5,8 @@
 # that placement put on it, runs north on TopMetal1 (0.021 ohm per square against 0.103 on
 # Metal2 to Metal5) and east or west on Metal5, and later repairs leave it be.
 #
-# Since no later repair resizes them, the repeaters on these wires are made at least
-# sg13g2_buf_4 here, and the global routing step legalizes them. Placement had left buffers of
+# Since no later repair resizes them, the repeaters on these wires, the kept input port buffers
+# among them, are made at least sg13g2_buf_4 here, and the global routing step legalizes them. Placement had left buffers of
 # one and two drive units on scan_in[2], whose five repeaters took 1.65 ns to u_partition1 and
 # missed setup by 0.127 ns (run t46).
 source $::env(LAYOUT_HOOKS)
@@ -31,7 +31,10 @@ foreach port [$block getBTerms] {
       if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
         lappend cells [$inst getName]
         if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+          set kept [$inst isDoNotTouch]
+          $inst setDoNotTouch 0
           $inst swapMaster $strong_buffer
+          $inst setDoNotTouch $kept
           incr resized
         }
         foreach iterm [$inst getITerms] {
