@@ -3,8 +3,9 @@
 # A trunk between two tree buffers that stand side by side lies within one routing cell, and the
 # router joined such a pair on Metal2 and Metal3 (run t39: clknet_6_0_0_core_clk, 3.52 um, buffers
 # 3.84 um apart). The load of such a trunk moves 10 to 20 um away from its driver, clear of the
-# Metal4 straps and of macros, and the placement is legalized again. Needs the trunk list and the
-# strap test of trunk_buffers.tcl.
+# Metal4 straps and of macros, and the placement is legalized again. That holds for every load of
+# a trunk with several: in run t47 a leaf buffer 3.84 um beside its driver, one of four loads, was
+# joined on Metal3 (3.20 um). Needs the trunk list and the strap test of trunk_buffers.tcl.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set site [expr {round(0.48 * $dbu)}]
@@ -44,36 +45,37 @@ foreach name $::clock_trunk_nets {
       lappend loads [$iterm getInst]
     }
   }
-  if {$driver eq "NULL" || [llength $loads] != 1} {
-    continue
-  }
-  set load [lindex $loads 0]
-  if {[[$load getMaster] isBlock] || [$load isFixed]} {
+  if {$driver eq "NULL"} {
     continue
   }
   lassign [$driver getLocation] driver_x driver_y
-  lassign [$load getLocation] load_x load_y
-  if {abs($driver_x - $load_x) + abs($driver_y - $load_y) >= $near} {
-    continue
-  }
+  foreach load $loads {
+    if {[[$load getMaster] isBlock] || [$load isFixed]} {
+      continue
+    }
+    lassign [$load getLocation] load_x load_y
+    if {abs($driver_x - $load_x) + abs($driver_y - $load_y) >= $near} {
+      continue
+    }
 
-  # away from the driver first, else past it on its other side
-  set away [expr {$load_x >= $driver_x ? 1 : -1}]
-  set target ""
-  foreach side [list $away [expr {-$away}]] {
-    set start [expr {$side == $away ? $load_x : $driver_x}]
-    for {set step 21} {$step <= 42 && $target eq ""} {incr step} {
-      set x [expr {$start + $side * $step * $site}]
-      if {[clear_of_obstacles $load $x] && ![pins_under_strap $load [expr {$x - $load_x}]]} {
-        set target $x
+    # away from the driver first, else past it on its other side
+    set away [expr {$load_x >= $driver_x ? 1 : -1}]
+    set target ""
+    foreach side [list $away [expr {-$away}]] {
+      set start [expr {$side == $away ? $load_x : $driver_x}]
+      for {set step 21} {$step <= 42 && $target eq ""} {incr step} {
+        set x [expr {$start + $side * $step * $site}]
+        if {[clear_of_obstacles $load $x] && ![pins_under_strap $load [expr {$x - $load_x}]]} {
+          set target $x
+        }
       }
     }
+    if {$target eq ""} {
+      continue
+    }
+    $load setLocation $target $load_y
+    incr spread
   }
-  if {$target eq ""} {
-    continue
-  }
-  $load setLocation $target $load_y
-  incr spread
 }
 puts "trunk loads moved apart from their drivers: $spread"
 if {$spread} {
