@@ -246,4 +246,13 @@ F6     ``rst_n`` alone clears the register port's       The handshake registers 
 F7     ``s_axil_aresetn`` clears the handshake          The handshake registers take the port reset     ``make registers-crossing``: no path
        registers asynchronously inside the window in    synchronously                                   from the port reset to a configuration
        which the configuration registers sample them                                                    register (18 on the old file)
+F8     A bound channel's next first beat waits in the   Only the oldest beat in the ingress asks for a  case ``waiting_first_beat``, fast and
+       ingress for room in its lane while the beat      lane                                            slow memory (the ingress stopped for
+       behind it gets that lane; the ingress stops                                                      good before)
+F9     A register response offered before ``rst_n``     The response valids are masked with the port    bench run ``resets``: ID read and
+       alone is withdrawn at the next edge of           reset alone, and any handshake clears a         IRQ_ENABLE write held over ``rst_n``
+       ``s_axil_aclk`` and raised again later           response                                        in either core cycle
+F10    The net into the forwarded ``s_axil_aclk``       The check counts an output port as a trunk's    ``make check-trunks-langholm_cmp``
+       port drives no flop but is counted as a clock    load, and the top routes that net on Metal4     (one piece of 10.92 um on the old
+       leaf, and is routed on Metal2 and Metal3         and Metal5                                      layout)
 =====  ===============================================  ==============================================  =======================================
