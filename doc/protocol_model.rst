@@ -148,6 +148,10 @@ What the models leave out
 - Credits, byte counts, the egress and its packet-end FIFO, the register
   file's ERROR_INFO and interrupt, and ``s_axil_aresetn``. The egress
   order across lanes is therefore not in the models.
+- The ingress's second beat. The model's ingress holds one beat, so no
+  first beat waits for room in its lane while another asks for a lane, and
+  the rule that only the oldest beat asks for one is not checked. The
+  handover run's ``waiting_first_beat`` case holds it.
 - Three channels. The stall that UNANNOUNCED_TAKES_SUCCESSOR_LANE removes
   needs four (a bound channel inside a packet, one between packets, its
   hinted successor and the unannounced run), so its variant finds no
