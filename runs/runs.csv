@@ -99,3 +99,9 @@ p24,be55cd2,lzjh_partition,sign-off,0.348,0,0.090,,0,1614381,,"whole sign-off wi
 t42,2e86960,langholm_cmp,detailed route,0.199,0.000,0.082,,0,2351753,,"t41 built again from an empty build folder: flow and own-check figures equal t41; two whole sign-off runs passed 24 checks (IR 0.29%); DRC killed by the memory limit at -j 6, lvs error at -j 2 (no clean partition run in the new folder); DRC, LVS, mutants and gate simulation not read"
 p25,9ff48aa,lzjh_partition,sign-off,0.348,0,0.090,,0,1614381,,"whole sign-off with --record on t42's build: SIGNOFF PASS (29 checks, DRC and LVS included); 17.8 mW; IR 0.11%; figures equal p24's"
 t43,9ff48aa,langholm_cmp,sign-off,,,,,,2351753,,"whole sign-off with --record -j 2 on t42's build after p25: 27 checks passed (LVS 12 of 12, gate simulation 24 of 24, mutants 86.7% / 95%, IR 0.29%); DRC not ended at the end of the session (the largest deck over 3 h)"
+t44,b9073b8,langholm_cmp,detailed route,-0.375,-6.451,0.069,,0,,,"ingress lane request from the oldest beat, response valids through rst_n, forwarded clock as a trunk: trunk check 0; setup missed from the waiting-beat channel, whose clock a far-sink buffer in front of a tree buffer delayed by 0.37 ns"
+t45,644c094,langholm_cmp,detailed route,0.024,0.000,0.069,,0,,,"far-sink step moves only registers, latches and macros; the five worst endpoints successor_written"
+t46,c3c22e8,langholm_cmp,detailed route,-0.127,-0.127,0.078,,0,,,"lane request's successor write counted without a comparison; one miss, scan_in[2] to u_partition1 through a buf_1 and four buf_2 kept from repair"
+t47,4376bf5,langholm_cmp,detailed route,0.115,0.000,0.072,,0,,,"scan input repeaters made buf_4; trunk check 1 piece 3.20 um (a leaf buffer 3.84 um beside its driver, one of four loads)"
+t48,f2a2fad,langholm_cmp,detailed route,0.185,0.000,0.068,,0,2351753,,"every trunk load within 8 um of its driver moved (58); trunk check 0; own checks pass; flat setup +0.201 ns, hold +0.068 ns, skew 0.344 ns"
+p26,f2a2fad,lzjh_partition,sign-off,0.348,0,0.090,,0,1614381,,"whole sign-off with --record: SIGNOFF PASS (29 checks, DRC 862 rules in 5598 s, LVS 11 of 11); layout equal to t42's but for the GDS date; figures equal p25's"
