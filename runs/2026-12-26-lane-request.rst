@@ -97,7 +97,8 @@ Sign-off
 --------
 
 Partition (run p26), ``signoff run signoff/lzjh_partition.toml --record
--j 4`` on the rebuilt partition, 93 minutes beside the top's layouts:
+-j 4`` on the rebuilt partition from commit 644c094, whose partition inputs
+are those of f2a2fad, 93 minutes beside the top's layouts:
 
 .. code-block:: text
 
@@ -110,3 +111,39 @@ Partition (run p26), ``signoff run signoff/lzjh_partition.toml --record
 Its figures equal p25's. The mutants that survive are 1, 4, 9 and 101.
 Mutant 4 (``length == '0`` stuck at 1 in ``first_mismatch``) is the change
 that ``make mutant-proofs`` proves under the name of partition mutant 3.
+
+Top (run t49), ``signoff run signoff/langholm_cmp.toml --record -j 4`` on
+t48's build from f2a2fad, started once p26 had ended, 58 minutes. The
+top's configuration now leaves out the kit's extra DRC rules, as a release
+does above 10,000 cells:
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 766 s
+   PASS  bench        15 of 15 items passed, 1556 s
+         note: the runs took 40 s in all; over 40 s makes gatesim and mutants slow
+   PASS  lvs          12 of 12 items passed, 2104 s
+   PASS  ir           2 of 2 items passed, 2767 s
+   PASS  gatesim      24 of 24 items passed, 2834 s
+   PASS  drc          3 of 3 items passed, 2968 s
+   PASS  mutants      5 of 5 items passed
+   OPEN  goals        3 of 5 items passed, 0 s
+   SIGNOFF OPEN langholm_cmp (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
+
+DRC ran 590 rules. Setup reads +0.157 ns at sign-off (the scheduler's
+written flag into the descriptor table's A_MEN), hold +0.086 ns, IR drop
+0.29% on VDD and 0.26% on VSS, power 178.9 mW. Mutants 90% (27 of 30) and
+95% (19 of 20), with survivors 9 and 15 (proved), 14 and 91; lines 99.4%
+and branches 98.8%. ``--record`` renewed the top's rows of
+runs/signoff.csv.
+
+``make antenna-strict`` on t48's GDS found no item over 31 rules. A copy of
+the repository at f2a2fad, with an empty home folder, passed ``.ci/run``
+in 39 minutes beside t49, with the same routed slack as t48 at both
+levels.
+
+Not run
+-------
+
+The kit's extra DRC rules on the top, and ``make model``, whose models do
+not hold the ingress's second beat (see the protocol models document).

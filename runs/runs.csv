@@ -104,4 +104,5 @@ t45,644c094,langholm_cmp,detailed route,0.024,0.000,0.069,,0,,,"far-sink step mo
 t46,c3c22e8,langholm_cmp,detailed route,-0.127,-0.127,0.078,,0,,,"lane request's successor write counted without a comparison; one miss, scan_in[2] to u_partition1 through a buf_1 and four buf_2 kept from repair"
 t47,4376bf5,langholm_cmp,detailed route,0.115,0.000,0.072,,0,,,"scan input repeaters made buf_4; trunk check 1 piece 3.20 um (a leaf buffer 3.84 um beside its driver, one of four loads)"
 t48,f2a2fad,langholm_cmp,detailed route,0.185,0.000,0.068,,0,2351753,,"every trunk load within 8 um of its driver moved (58); trunk check 0; own checks pass; flat setup +0.201 ns, hold +0.068 ns, skew 0.344 ns"
-p26,f2a2fad,lzjh_partition,sign-off,0.348,0,0.090,,0,1614381,,"whole sign-off with --record: SIGNOFF PASS (29 checks, DRC 862 rules in 5598 s, LVS 11 of 11); layout equal to t42's but for the GDS date; figures equal p25's"
+p26,644c094,lzjh_partition,sign-off,0.348,0,0.090,,0,1614381,,"whole sign-off with --record: SIGNOFF PASS (29 checks, DRC 862 rules in 5598 s, LVS 11 of 11); layout equal to t42's but for the GDS date; figures equal p25's"
+t49,f2a2fad,langholm_cmp,sign-off,0.157,0,0.086,,0,2351753,,"whole sign-off with --record -j 4 on t48's build after p26: SIGNOFF OPEN, 29 checks passed (DRC 590 rules without the extra ones, LVS 12 of 12, gate simulation 24 of 24, mutants 90% / 95%, IR 0.29%), goals open with the two throughput goals; 58 minutes"
