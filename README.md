@@ -128,8 +128,8 @@ logic; the top counts each
 partition at a hand-set 24.48 mW; the top's DRC leaves out the kit's extra
 rules, as a release does above 10,000 cells, since their deck did not end
 within 3 h 20 min on the top (the partition's DRC runs them); the twelve
-bench runs take about 45 to 50 s together, over the 40 s that sign-off's
-bench check asks for; the bench's
+bench runs take 40 s together in sign-off's bench check (t49), at the
+limit it asks for, and up to 50 s beside other runs; the bench's
 throughput windows open before the lanes hold their contexts; the lane
 choice rule that UNANNOUNCED_TAKES_SUCCESSOR_LANE models cannot be shown
 needed at the protocol model's size of three channels, and the models'
